@@ -211,6 +211,10 @@ Commands
      - no change to any line
      - zero
 
+In the saturating revision, a byte add whose sum exceeds 2^64 - 1 leaves the
+word at all ones and sets status bit 3. Nothing else differs between the
+revisions, and the ``ID`` register reads the same in both.
+
 Every command except configuration and the unknown opcodes reads the word, and
 allocates the line on a miss. Read leaves the line clean. Every other data
 command marks the line dirty, even where the new word equals the old.
@@ -266,8 +270,8 @@ presented.
      - Error: an unknown opcode, configuration on ports 1 to 3, or an unknown
        configuration register
    * - 3
-     - Reserved for the overflow flag of the saturating revision, always 0 in
-       this revision
+     - Overflow. Always 0 in the base revision. In the saturating revision it
+       is set by a byte add whose sum exceeds 2^64 - 1
 
 The response data of an error is zero. Error commands and configuration
 commands pass through their bank without a lookup, change no line, allocate
@@ -451,7 +455,9 @@ With ``scan_en`` high every flip-flop of the block shifts along one of 16
 chains, from ``scan_in[i]`` to ``scan_out[i]``. Clock gates pass the clock
 while ``scan_en`` is high. In function ``scan_en`` must be low, and
 ``scan_out`` is then undefined. The chains are inserted during layout. The RTL
-carries the scan ports, with ``scan_out`` tied low.
+carries the scan ports, with ``scan_out`` tied low. A scan shift leaves the
+block in an arbitrary state, so you must reset it before it serves commands
+again.
 
 
 Where requests meet
@@ -482,8 +488,10 @@ Where requests meet
      - The miss takes an entry that waits until a way is freed, then requests
        its line.
    * - A full pending-miss table or a full queue
-     - The bank takes no further command that would need it, and the
-       crossbar holds the port's command. Commands to other banks proceed.
+     - The bank admits no new command until an entry or slot is free, hits
+       included, because whether a command hits is known only after
+       admission. The crossbar holds the ports' commands for that bank.
+       Commands to other banks proceed.
    * - A fill against hits in its set
      - Both proceed. The fill's writes use SRAM ports that hits leave free and
        never delay a hit. A hit to the line being filled is a miss until the

@@ -1,0 +1,188 @@
+Menton-FSC design review
+========================
+
+The *Menton-FSC plan* was reviewed before any design work by reviewers who
+had only the requirements and the plan. They worked concrete cases through
+it (area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans and the design's own hazards) and reported
+only faults they could show. The plan was then corrected, and you find each
+fix in its current text. The table gives each finding, its fix and the test
+or run that covers it.
+
+Severity is one of three grades: breaks function, misses a requirement, or
+risks closure (the layout may not meet a target without the fix).
+
+None of the covering runs has been made yet. The protocol models are being
+written, and the testbench runs and run records named below are still to
+come, as the last column says. It will be updated as each run lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 13 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Banks chosen by hash, each port offering only its oldest command. Four
+       heads land on four different banks with probability 4!/4^4, about 9%,
+       so a saturated crossbar serves about 0.65 commands per bank per cycle
+       (590 M/s against 893 M/s). Eight-deep lanes for each port and bank
+       would still fall short.
+     - misses a requirement unless the engines spread
+     - The throughput target assumes commands spread across banks. The
+       interface makes it the engines' obligation to offer at most one
+       command a bank per cycle. The crossbar stays head-only.
+     - workload run (``bank_mcmd_per_s``), hashed run (throughput reported
+       without a target)
+     - to come
+   * - R2
+     - Way 0 holds clean line Z. A miss evicts way 0 in T with no writeback,
+       while an add to Z that read the tag SRAM at the same edge sees Z valid,
+       hits and writes way 0, and the new line's fill then overwrites it. In
+       the same way, a dirty bit set by a replay after the next allocation
+       has read it loses the replayed updates.
+     - breaks function
+     - Valid, dirty and LRU bits become flip-flops read and written in T. Tag
+       writes of the last two cycles are bypassed into T. A victim still
+       being written by E or W (or, in the plan, by a replay in A or T)
+       counts as dirty.
+     - bank pipeline model; misses run (clean victim with an add in flight,
+       miss within three cycles of a replay)
+     - to come
+   * - R3
+     - Lines P and Q pend in both ways of one set and a miss to R in that set
+       stalls T. P's fill returns, but its replay needs A and T, which R and
+       the command behind it hold, so nothing moves. A queue with one free
+       slot that meets three back-to-back commands stalls a cycle late and
+       loses one.
+     - breaks function
+     - T never holds a command. Admission from X2 to A is by credit,
+       counting the commands in A and T. A miss to a set whose ways are both
+       pending takes an entry that waits for a way.
+     - bank pipeline model at 2 entries and a queue depth of 1; misses run
+       (one hot line filling its queue while its fill is held back, three
+       misses to one set)
+     - to come
+   * - R4
+     - Port 0 has eight queued commands in each bank and the four fills
+       return two cycles apart. The replays give up to four port-0
+       responses a cycle for about eight cycles against a drain of one, a
+       backlog of about 18, and response ports have no ready.
+     - breaks function
+     - Commands entering A and replays each take a credit of their port's
+       response buffer in their bank. A miss returns its credit in T and
+       takes another on replay.
+     - misses run (replays from four banks to one port)
+     - to come
+   * - R5
+     - A fill requested before a reset returns after it with an ID that a
+       new miss has reused, and is written as the wrong line. A reset between
+       the beats of a writeback leaves the controller taking the next request
+       as its second beat. A command taken in the first reset cycle is wiped
+       and never answered.
+     - breaks function
+     - ``rst_n`` also resets the controller's side of the link, which
+       discards outstanding fills and half-received writebacks. Every ready
+       and ``mem_req_valid`` go low from the first retiming register.
+     - link message model; reset run (reset between writeback beats, just
+       after a fill request, in mid-traffic, a command in the first cycle
+       after reset)
+     - to come
+   * - R6
+     - A read of meter word M, then a meter on M one cycle later. The meter
+       refilled only one cycle of tokens (101, below the length of 500, so
+       the packet exceeds) and restamped the word, losing 1,000 cycles of
+       credit. The right result conforms with 601 tokens left.
+     - breaks function
+     - For a forwarded word, T uses the stamp that the command in E will
+       leave.
+     - forwarding run (read, add, masked write and meter followed by a
+       meter at distances of one to three, against the reference model)
+     - to come
+   * - R7
+     - The saturating revision adds a carry out, a buffer to 64 bits and an
+       OR on each bit after the adder: about 61 to 80 ps with derate against
+       the 60 ps held back, and about 68 cells an ALU, 272 of the 300
+       allowed.
+     - misses a requirement (the revision's cell limit or timing)
+     - The patch is synthesized alone at the first synthesis to measure its
+       delay and cells. The base keeps that delay plus 30 ps of slack on
+       every path into ``fwd_word_q``. The revision folds the OR into each
+       bit's result-select cell, or uses spare cells beside each ALU.
+     - first synthesis (patch delay and cells); loop slack in every run
+       record; trial of the saturating revision
+     - to come
+   * - R8
+     - With full scan, 27,000 flip-flops at 0.3645 um2 take 9,842 um2, 93%
+       of the 10,600 um2 then planned for all cells. The core grows to about
+       32,100 um2, and the queues at a depth of 8 (about 1,950 um2 a column)
+       would fill the 44 um below each column's SRAMs to over 90%.
+     - risks closure
+     - The outline is derived from the scan-mapped area (about 228 x 143
+       um). The queues take the flanks beside each SRAM group as well as the
+       space below it.
+     - first synthesis (scan-mapped area); first placement (density map)
+     - to come
+   * - R9
+     - At the fast corner a scan flop's clock to output (about 34 ps) is
+       shorter than the SRAMs' 50 ps hold plus 8 ps of uncertainty. Balanced
+       clocks would need 2 to 5 hold buffers on each of the 2,720 SRAM
+       inputs, 5,400 to 13,600 cells.
+     - risks closure
+     - The SRAM clock pins hang on the register tree about 40 ps ahead of
+       the leaves that drive their inputs.
+     - first clock tree (SRAM clock arrival, hold buffer count)
+     - to come
+   * - R10
+     - A 6 um north strip gives about 250 horizontal tracks for 512 link
+       nets that cross every column boundary near the top. The corridor
+       needs about 390 wires where each tag SRAM blocks M1 to M4.
+     - risks closure
+     - The north strip is 14 um high and the link buses also use M6 over the
+       upper SRAM pairs. The corridor uses the band and M6 over the lower
+       pairs.
+     - first global route (congestion map)
+     - to come
+
+Lesser points
+-------------
+
+These were taken into the plan without a test of their own. Each is covered
+as part of a wider run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Point
+     - Covered by
+     - Status
+   * - Unknown opcodes and configuration on ports 1 to 3 pass through the
+       bank as no-ops that allocate nothing.
+     - configuration run; random run
+     - to come
+   * - Every clock gate's enable includes the synchronous reset.
+     - reset run (reset in mid-traffic, then a command in the first cycle)
+     - to come
+   * - The registers of the reserved status bit are kept through synthesis.
+     - first synthesis (register count of the bit); trial of the saturating
+       revision
+     - to come
+   * - The sustained workload states its miss rate, since each queued command
+       passes the pipeline twice.
+     - workload run
+     - to come
+   * - The sizing parameter ``UQ_DEPTH`` is set before the first RTL release,
+       whose trace becomes the reference.
+     - first synthesis; workload run at the first release
+     - to come
+   * - Logic budgets of about 930 ps between flip-flops and 760 ps in T.
+     - first synthesis and every later run record (loop slack, T paths)
+     - to come
+
+The findings run holds one case for each bench case named above and one for
+each counterexample of the protocol models.

@@ -1,0 +1,1038 @@
+Menton-FSC plan
+===============
+
+Menton-FSC is the flow-state cache of the router's network processor. The
+processor carries eight of them, one for each 800 Gb/s of ports. Four packet
+engines send read-modify-write commands on flow state (counters, token-bucket
+meters and table words), and the block serves them from four banks of SRAM. It
+fetches missing 64-byte lines from the memory controller and writes dirty ones
+back over a 256-bit link. The block is built flat in ASAP7 at 900 MHz, with
+about 50,000 standard cells (estimate) and 20 SRAM macros.
+
+This plan is the specification of the block's inside, with its floorplan and
+clocking. What you can see at the ports and in the configuration registers is
+given in the *Menton-FSC interface*, which is binding. This plan refers to
+its sections and does not repeat its tables.
+
+The packet pipeline sets the rate. At minimum-size packets, 800 Gb/s is
+1.19 G packets a second, and three state updates a packet spread over four
+banks need 893 M commands a second from each bank. At 900 MHz a bank must
+therefore serve one command a cycle and may lose at most 1 - 893/900 = 0.78%
+of its cycles. A command that misses passes the bank pipeline twice, so
+the sustained workload's miss rate must stay well below that figure.
+
+A bank holds 64 lines of 64 bytes in two ways of 32 sets, 4 KB in all. Its
+data sits in four 128 x 64 two-port SRAMs and its tags in one 32 x 46 two-port
+SRAM. The names ``menton_fsc`` (level and top module), ``clk``, ``rst_n``,
+``func`` and ``shift`` are fixed because the sign-off limits use them.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Place
+     - Function
+   * - ``fsc_cmd_port``
+     - 4
+     - west strip
+     - Two-entry skid buffer, registered ready, bank hash
+   * - ``fsc_xbar``
+     - 1
+     - west strip
+     - Round-robin grant and 96-bit multiplexer for each bank, X2 credits
+   * - ``fsc_bank``
+     - 4
+     - bank column
+     - Bank pipeline from X2 to W, holding the five units below
+   * - ``fsc_tag``
+     - 4
+     - band
+     - Tag SRAM, valid, dirty and LRU flip-flops, tag compare
+   * - ``fsc_pmt``
+     - 4
+     - band
+     - Pending-miss table of 8 entries
+   * - ``fsc_update_queue``
+     - 4
+     - flanks and below
+     - One queue of ``UQ_DEPTH`` commands for each table entry
+   * - ``fsc_alu``
+     - 4
+     - band
+     - Update ALU, forwarding, the meter's work in T and E
+   * - ``fsc_data``
+     - 4
+     - channel
+     - Four data SRAMs, fill writes, victim reads
+   * - ``fsc_rsp``
+     - 1
+     - east strip
+     - Landing registers, response buffers, merge and output registers
+   * - ``fsc_mem_link``
+     - 1
+     - north strip
+     - Request arbiter, fill broadcast
+   * - ``fsc_config``
+     - 1
+     - east strip
+     - Configuration registers and statistics counters
+   * - ``fsc_sram_128x64``, ``fsc_sram_32x46``, ``fsc_clock_gate``
+     -
+     -
+     - Wrappers for the two SRAM macros and the clock-gate cell
+
+
+Commands inside the block
+-------------------------
+
+The *Menton-FSC interface* gives the result of each opcode
+("Commands"), the status bits ("Responses") and the registers
+("Configuration registers"). The table below gives where each opcode's work
+is done. Byte add wraps in this revision. Its saturating form is described
+in `Saturating revision`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Opcode
+     - Work in T
+     - Work in E
+     - Line
+   * - 0
+     - read
+     - word select, bypass
+     - word passed through
+     - not written, stays clean
+   * - 1
+     - add
+     - word select, bypass, sign extension
+     - 64-bit add
+     - written, dirty
+   * - 2
+     - byte add
+     - word select, bypass, zero extension
+     - 64-bit add, wrapping
+     - written, dirty
+   * - 3
+     - meter
+     - elapsed time, refill, burst terms
+     - three-input add, burst comparison, conditional subtract
+     - written, dirty
+   * - 4
+     - masked write
+     - byte mask expanded from operand bits 39 to 32
+     - byte merge
+     - written, dirty
+   * - 5
+     - configuration
+     - none
+     - none
+     - no lookup, no change
+   * - 6, 7
+     - unknown
+     - none
+     - none
+     - no lookup, no change
+
+Configuration commands from any port and unknown opcodes pass through their
+bank without a lookup and allocate nothing. They take a slot in the pipeline
+and answer at the hit latency. An error (an unknown opcode, or configuration on
+ports 1 to 3) leaves the bank with status 4'b0100 and data zero. A
+configuration command from port 0 leaves the bank with ``bank_rsp_config`` set,
+its operand bits 40 to 0 in the response data and status zero. When that
+response is loaded into port 0's output register, ``fsc_config`` reads the
+addressed register (the value before the write), ``fsc_rsp`` returns it in the
+low 32 bits of the data, and the write takes effect at the same edge. An
+unknown register address gives an error response instead.
+
+The banks report statistics as registered one-cycle pulses (``stat_hit``,
+``stat_miss``, ``stat_fill`` and ``stat_writeback``), and ``fsc_rsp`` reports
+an error as each error response leaves an output register. These pulses
+reach the counters a few cycles after the event, which is why the interface
+allows a counter read in traffic to miss the events of the last eight cycles.
+
+
+Hit pipeline
+------------
+
+A command taken at edge 0 that hits, and meets no replay in its bank and no
+other response at its port, is sampled by its engine at edge 9 in both
+revisions. Edges are counted as in the interface ("Timing at the ports").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Register
+     - Place
+     - Work in the cycle that ends at this edge
+   * - 0
+     - accept
+     - skid buffer of ``fsc_cmd_port``
+     - west strip
+     - Command taken, bank computed from the line address
+   * - 1
+     - X1
+     - ``fsc_xbar`` output, one for each bank
+     - west strip
+     - Round-robin grant among the port heads that target the bank, 96-bit
+       multiplexer
+   * - 2
+     - X2
+     - bank input buffer, 4 entries (``X2_DEPTH``)
+     - band
+     - Transport from the west strip along the corridor
+   * - 3
+     - A
+     - SRAM inputs, A register
+     - channel and band
+     - Admission, set and entry addresses, tag SRAM and the two data SRAMs
+       of the word's parity sample
+   * - 4
+     - T
+     - T register
+     - band
+     - Tag compare, valid, dirty and LRU flip-flops, pending-miss match and
+       allocation, way select, forward select, bypass of results two and
+       three ahead, the meter's T work
+   * - 5
+     - E
+     - ``fwd_word_q``
+     - band
+     - Forward multiplexer, update ALU, result select
+   * - 6
+     - W
+     - SRAM write, response register
+     - channel and band
+     - Result written to the data SRAM, response formed
+   * - 7
+     - R
+     - landing register of ``fsc_rsp``
+     - east strip
+     - Transport to the east strip along the corridor
+   * - 8
+     - O
+     - output register
+     - east strip
+     - Merge for each port, output register loaded
+   * - 9
+     -
+     -
+     - engine
+     - ``rspN_valid`` sampled high
+
+Stages X2 and R do nothing but move data. They give the west-to-east wires a
+whole cycle each, so that bank position has no effect on the stage timing.
+The X1 register sends a command only while it holds a credit for the bank's
+X2 buffer, and the bank returns ``x2_credit`` as a registered pulse when a
+command leaves X2 for A. No combinational path joins the west strip and a
+bank.
+
+
+Bank organization
+-----------------
+
+You find the bank, set and tag of a line address in the interface ("Banks,
+sets and tags"). ``fsc_cmd_port`` computes the bank once, on acceptance, and
+stores it with the command. Inside the bank the set is ``L[6:2]`` and the tag
+is ``L[27:7]``. The bank's index and the tag give back ``L[1:0]`` through the
+same fold, so a victim's address is rebuilt from its tag without storing it.
+
+Data SRAM ``m`` (instance ``u_sram_m`` in ``fsc_data``, m = 0 to 3) holds way
+``m / 2`` and the words whose index has the parity of ``m``. Word ``i`` of a
+line in set ``s`` is at entry ``s * 4 + i / 2``. A command therefore reads
+one SRAM of each way in A (the two of its word's parity) and writes one SRAM
+in W. A fill writes the two SRAMs of its way and a victim is read from the
+same two.
+
+.. list-table:: Tag SRAM entry (address = set)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 20 to 0
+     - Tag of way 0
+   * - 22 to 21
+     - Zero
+   * - 43 to 23
+     - Tag of way 1
+   * - 45 to 44
+     - Zero
+
+A tag is written only when a fill completes, with the write mask selecting
+its way. The valid and dirty bits (64 each) and the LRU bits (one a set) are
+flip-flops in ``fsc_tag``, read and written in T. An eviction, a fill or a
+first write is thus seen by the very next command. The tag SRAM is read at
+the A edge and returns the old entry when a write falls on that edge. T
+therefore takes the tag of its set from a bypass when a fill wrote it at
+either of the last two edges.
+
+Fill writes and victim reads use only SRAM ports that the hit pipeline leaves
+free in that cycle, so they cost no bubbles. A command in A leaves the read
+ports of the other parity free, and W leaves three of the four write ports
+free. Error and configuration commands and idle cycles leave all ports free.
+
+
+One-cycle loops
+---------------
+
+Wire delay grows relative to gate delay as processes shrink, so the distance
+that one cycle can reach is limited, and a dependent loop that must close in
+one cycle has to stay physically small (*Clock Rate versus IPC: The End of the
+Road for Conventional Microarchitectures*, sections 2 and 5). Two loops in
+this block are fixed at one cycle by the interface. Both are kept in the band
+of their bank column, within about 40 um, and each run record gives the worst
+slack of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Starts and ends at
+     - Path
+     - Why one cycle
+   * - Forwarding
+     - ``fwd_word_q`` in ``fsc_alu``
+     - Forward multiplexer, 64-bit add (or meter, merge), result select
+     - A command to the word of the command one ahead uses that result on
+       the next cycle at the fixed hit latency
+   * - Pending-miss table
+     - ``entry_line_q`` and ``entry_valid_q`` in ``fsc_pmt``
+     - Match of the line against 8 entries, tag compare, allocation of a free
+       entry
+     - Back-to-back misses to one line merge into one entry
+
+Forwarding
+  T compares the command's line and word with those of the command one ahead in
+  its bank and registers the select. In E the forward multiplexer then takes
+  ``fwd_word_q`` instead of the operand word. Results two and three ahead are
+  already registered (``fwd_word_q`` and the W copy of the result) and are
+  bypassed into T's operand register, off the loop. A result four ahead has
+  been written to the SRAM before the read. The SRAM returns the old word when
+  a read meets a write at one edge, which is why the result three ahead needs
+  the bypass.
+
+Pending-miss table
+  T matches the line against the eight entries, including the one allocated
+  at the edge that just passed. A match wins over a tag hit, so that a command
+  never overtakes queued updates to its line. When both ways miss and no
+  entry matches, T allocates a free entry and writes ``entry_line_q`` and
+  ``entry_valid_q`` at the next edge, where the command behind it already
+  sees them.
+
+The meter's work is split so that its part of the forwarding loop is no
+deeper than the 64-bit add. T works only from registers. For a forwarded word
+it takes the time stamp that the command in E will leave, as that command will
+write it.
+
+.. list-table:: Meter split
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T
+     - Stamp of the word: from the SRAM or a bypass, or when forwarded, the
+       stamp that the command in E will leave (``now - 1`` for a meter, the
+       unchanged stamp for a read, the merged low half for a masked write, and
+       the low half of the sum for an add or byte add, which T forms with a
+       32-bit adder on E's input registers)
+   * - T
+     - ``elapsed = now - stamp``, ``refill = elapsed >> shift``, and the two
+       results for a capped count (``burst >= length`` and ``burst -
+       length``)
+   * - E
+     - In parallel from the token count: ``tokens + refill``, the three-input
+       ``tokens + refill - length``, and the comparison of ``tokens +
+       refill`` with the burst
+   * - E
+     - Select of the new count and verdict, new stamp ``now`` from T
+
+``now`` is a 32-bit cycle counter in each bank, all four equal, reset so that
+the interface's definition holds (``now = k - 5 - k0`` for a response at edge
+``k``).
+
+
+Misses, fills and writebacks
+----------------------------
+
+Each bank has a pending-miss table of 8 entries. An entry holds its line,
+its way, its state and a queue of up to ``UQ_DEPTH`` commands. The command
+that allocates the entry is the first in its queue, and later commands to the
+line join behind it. A queued command holds about 70 bits (opcode, tag, word,
+operand and port). The entry's ID on the link is ``{bank, entry}``.
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - free
+     -
+     - T allocates it on a miss
+   * - waiting
+     - Both ways of the set are held by other entries
+     - A way of the set is freed (waiting entries take a free way ahead of a
+       new miss)
+   * - requested
+     - The way is taken, the writeback (if any) and the fill request are
+       queued
+     - The fill request leaves on the link
+   * - outstanding
+     - The fill request has left
+     - The fill's data and tag are written
+   * - filled
+     - The queue replays
+     - The queue is empty, and the entry is freed
+
+``UQ_DEPTH`` is the sizing parameter of the block: planned 8, accepted 4 to
+16. It is still to be set. It will be set after the first synthesis to the
+value whose cell count comes nearest 50,000, and before the first RTL release,
+whose response trace becomes the reference for later RTL. At 8, the
+queues hold 4 x 8 x 8 x 70 = 17,920 flip-flops, about two thirds of the
+estimated 27,000.
+
+Allocation
+  On a miss, T takes the LRU way if no entry holds it, otherwise the other way
+  if no entry holds it, otherwise the entry waits. Taking a way clears its
+  valid bit in T. If the victim is dirty, or a command in E or W, or a replay
+  in A or T, is still writing it, the bank queues a writeback of the victim,
+  and in both cases it then queues the fill request.
+
+Writebacks
+  The victim's words are read into the bank's one-line writeback buffer once
+  the writes in flight to that way have landed, using free read ports. Its two
+  beats are offered only when the whole line is in the buffer, so that they
+  can leave back to back. A bank's requests leave in the order they were
+  queued, so a later miss to the evicted line is requested after its
+  writeback.
+
+Fills
+  The fill's two beats enter the bank's one-line fill buffer. The bank writes
+  the line into its way's two SRAMs in cycles when their write ports are
+  free, then writes the tag, sets the valid bit, clears the dirty bit and
+  marks the entry filled. The fill buffer is free again after its last data
+  write. A command that reaches T before the tag is written still matches the
+  entry and joins its queue.
+
+Replay
+  A filled entry replays its queue into A one command a cycle, ahead of the
+  commands waiting in X2. A replayed command skips the table match and
+  updates the filled way. Its response has status bit 0 low. Commands that
+  match the entry while it replays join the end of its queue, so the line's
+  order holds. The entry is freed when its queue is empty.
+
+Admission replaces any stall in T. T never holds a command, because the
+replay that would free it also needs A and T. A command leaves X2 for A only
+in a cycle where no replay issues, and only if all of the following hold (a
+lookup command is one with opcode 0 to 4):
+
+.. list-table:: Admission from X2 to A
+   :header-rows: 1
+
+   * - Resource
+     - Condition
+     - Returned
+   * - Table entry
+     - For a lookup command, a free entry remains after counting one for each
+       lookup command in A and T
+     - When an entry is freed
+   * - Queue slot
+     - For a lookup command, its line's queue keeps a free slot after
+       counting the commands in A and T to the same line (a line not yet
+       pending counts as an empty queue)
+     - When a queued command replays
+   * - Response credit
+     - Its port holds a credit of this bank (``RSP_CREDITS``, 4 for each port
+       and bank, matching the buffer of ``fsc_rsp``)
+     - When the response leaves its port's output register (``rsp_credit``)
+
+A command that misses returns its response credit in T, and a replay takes
+another one before it issues. The response buffers of ``fsc_rsp`` hold 4
+entries for each port and bank, so a burst of replays from four banks to one
+port is absorbed and drains at one a cycle. The response ports have no ready
+signal, so a response cannot wait for space, and the credit guarantees it an
+entry.
+
+Fill writes and victim reads wait for free SRAM ports and are not given a
+bound. While hits write one way and parity in each cycle, a fill to that way
+waits, and because ``mem_fill_ready`` needs all four fill buffers free, the
+other banks' fills wait with it. The misses run checks that such a fill
+completes once the stream stops.
+
+The decisions that the protocol models needed, and their counterexamples,
+are kept with the models. Each counterexample becomes a case of the findings
+run (see `Verification`_).
+
+
+Memory link inside the block
+----------------------------
+
+The link's messages and the controller's obligations are given in the
+interface ("Memory link"). Inside the block, each bank offers one request at
+a time from a registered request port (valid, write, last, ID, address and
+256 bits of data) and holds it until the link takes it. ``fsc_mem_link``
+chooses among the banks round-robin and stays on a bank from the first beat of
+a writeback to its last. The chosen beat goes into the ``mem_req_`` output
+registers under the north pins.
+
+A fill beat is registered at the ``mem_fill_`` pins, then registered again
+into a broadcast that runs along the north strip to all four columns. Bank
+``b`` takes the beats whose ID bits 4 to 3 equal ``b`` into its fill
+buffer, which sits above its SRAM group. Each bank reports a free fill buffer
+with a registered ``bank_fill_ready``. ``mem_fill_ready`` is high only while
+all four report free. It stays high from a fill's first beat to its last, and
+after each last beat it stays low until all four banks have reported free in
+a cycle after that beat reached them.
+
+
+Reset
+-----
+
+The block has one clock domain, so a reset always resets all of it. Its
+visible effects are given in the interface ("Reset"). ``rst_n`` is retimed by
+two registers in the south strip, ``reset_sync_q[0]`` and
+``reset_sync_q[1]``. The second drives the synchronous reset of the logic
+through a buffer tree. The first clears the registers of all
+``cmdN_ready``, ``mem_fill_ready`` and ``mem_req_valid`` one edge before the
+reset reaches the logic, and keeps them low while it holds 0. No port
+therefore takes a transfer while the logic behind it is in reset. After
+``rst_n`` is first sampled high, the ready outputs rise within the four cycles
+that the interface allows, and the first transfer falls on an edge where the
+logic is out of reset.
+
+A reset clears the valid, dirty and LRU bits, the table entries and queue
+pointers, the request and fill state, the response buffers and the cycle
+counters, and returns the X2 and response credits to their full counts and the
+configuration registers to their reset values. The SRAM contents stay but
+cannot be read, because all lines are invalid. Only control registers take
+the reset, and data registers need none. Every clock gate's enable includes
+the reset (``enable = load | ~rst_n_core``), so that reset reaches the
+registers behind a closed gate.
+
+
+Clocks and clock gating
+-----------------------
+
+``clk`` runs at 1.111 ns in ``func`` and at 10 ns in ``shift``. It enters at
+the south edge and feeds one clock tree. No multicycle or false path is
+planned inside ``clk``. In ``func`` the constraints hold ``scan_en`` at 0.
+
+Clock gates are instantiated through ``fsc_clock_gate``, one for each queue
+slot (4 x 8 x ``UQ_DEPTH``, 256 at a depth of 8) and one for each wide
+register group with a natural load enable (X2 entries, fill and writeback
+buffers, response buffer entries, configuration registers). That is about 400
+gates (estimate). Their test enable is ``scan_en``, so that all gates pass
+the clock in scan shift.
+
+The SRAMs' ``rclk`` and ``wclk`` pins (40 in all) are hung on the register
+tree at points about 40 ps earlier than the leaves of the registers that
+drive their inputs. The reason is hold at the fast corner, which the
+following figures show. They rest on the SRAM's abstract model, whose
+timing is the same at every corner, so they are estimates.
+
+.. list-table:: Hold at the SRAM inputs, fast corner
+   :header-rows: 1
+
+   * - Term
+     - Balanced clocks
+     - SRAM clock 40 ps early
+   * - Launching scan flop, clock to output (library, light load)
+     - 34 ps
+     - 34 ps
+   * - SRAM hold time
+     - 50 ps
+     - 50 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Capture clock earlier than launch
+     - 0 ps
+     - 40 ps
+   * - Slack before wire and derate
+     - -24 ps
+     - +16 ps
+
+With balanced clocks, each of the 2,720 SRAM data, address and enable
+inputs would need 2 to 5 hold buffers (5,400 to 13,600 cells). With the
+early clock, the paths into the SRAMs (stages A and W) lose 40 ps of setup,
+which they can afford (more than 400 ps of slack, estimate). The paths out of
+the SRAMs (stage T) gain 40 ps, which the T budget below does not count. The
+SRAM's 218 ps clock-to-output leaves ample hold margin on its outputs.
+
+The insertion delay is about 300 ps (estimate, replaced by the first clock
+tree record). The port registers are on balanced branches, because the port
+budgets are measured against the mean clock arrival at those registers.
+
+
+Scan
+----
+
+The flip-flops are swapped for mux-D scan flops after the floorplan. They form
+16 chains of about 1,700 each (27,000 / 16, estimate), from ``scan_in[i]`` to
+``scan_out[i]`` on the south edge. The chains are stitched by location within
+each region after the first global placement, about three chains to a bank
+column and the rest in the strips. A shift load takes about 1,700 cycles, or 17
+us at 100 MHz. ``scan_en`` drives the flops' scan enables and the clock gates'
+test enables through a buffer tree of its own, timed in ``shift``. The SRAMs
+are not on the chains. After a scan shift the flops, valid bits included, hold
+shifted data, so you must reset the block before it works in ``func``.
+
+
+Timing budgets
+--------------
+
+The budgets are derived at the slow corner (SS, 0.63 V, 100 C) with the
+specification's uncertainty and 5% OCV derate. Clock to output (75 ps) and
+setup (25 ps) are those of a small LVT scan flop at 20 ps of slew from the
+library's tables. The SRAM's 218 ps clock-to-output comes from its abstract
+model and carries a further 10% derate.
+
+.. list-table:: Logic between registers
+   :header-rows: 1
+
+   * - Term
+     - Flop to flop
+     - SRAM to flop (T)
+   * - Period
+     - 1,111 ps
+     - 1,111 ps
+   * - Less setup uncertainty and setup
+     - 1,111 - 33 - 25 = 1,053 ps
+     - 1,053 ps
+   * - Divided by the 1.05 derate
+     - 1,003 ps
+     - 1,003 ps
+   * - Less the launch
+     - 75 ps
+     - 218 x 1.10 = 240 ps
+   * - Logic and wire
+     - about 930 ps
+     - about 760 ps
+
+SLVT cells are allowed on at most 25% of cells. LVT is the default, and SLVT
+is planned for the two loops and T only.
+
+The port budgets are set by the specification and are measured against the
+mean clock arrival at the port registers. All ports are registered inside the
+block.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left inside, after derate
+     - Path inside
+   * - ``cmdN_valid``, ``cmdN_data``
+     - 440 ps
+     - (1,111 - 440 - 33 - 25) / 1.05 = 584 ps
+     - Pin to the skid buffer, in the 10 um west strip
+   * - ``cmdN_ready``
+     - 440 ps
+     - (1,111 - 440 - 33) / 1.05 - 75 = 533 ps
+     - Register to pin
+   * - ``rspN_*``
+     - 500 ps
+     - (1,111 - 500 - 33) / 1.05 - 75 = 475 ps
+     - Output register to pin, in the 14 um east strip
+   * - ``mem_req_*`` out
+     - 600 ps
+     - (1,111 - 600 - 33) / 1.05 - 75 = 380 ps
+     - Output register under the north pins
+   * - ``mem_fill_*`` in, ``mem_req_ready``
+     - 600 ps
+     - (1,111 - 600 - 33 - 25) / 1.05 = 431 ps
+     - Pin to the register under it
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - 50% of the period in ``func``, 40% in ``shift``
+     - 
+     - Pin to the south strip
+
+The longest corridor runs, from the X1 registers to bank 3's X2 buffer and
+from bank 0's W register to the east strip, are each about 180 um. They get
+a whole cycle of about 930 ps.
+
+The forwarding loop keeps a reserve for the saturating revision (see below).
+
+
+Saturating revision
+-------------------
+
+The base revision wraps byte adds. The saturating revision (requirement 7 of
+the Menton-FSC requirements) makes a byte add whose 64-bit sum carries out
+return all ones, and sets response status bit 3 for that command. The other
+opcodes and status bits are unchanged, and so is the hit latency.
+Both revisions ship.
+
+In the base revision, status bit 3 is a real register bit. ``fsc_alu`` drives
+it low and it is carried through the W, R and O registers to the output. The
+synthesis script keeps these registers, so that the revision finds them in
+place.
+
+The revision is a patch in ``eco/`` that changes ``fsc_alu`` only. It adds the
+adder's carry out, buffers it to 64 bits and ORs it into each bit of the
+result, and it drives status bit 3. The stamp copy in T for a forwarded byte
+add must follow the same rule, and it sits in ``fsc_alu`` for that reason. The
+patch is applied by script to the routed base database, with the clock tree,
+macros and pins frozen. It may add at most 300 cells and move at most 1% of
+instances (about 500 at 50,000 cells, estimate), and it is proved equivalent
+to the patched RTL and signed off to the same targets.
+
+Four ALUs at about 68 new gates each would take 272 of the 300 cells. The
+patch is therefore planned as swaps of each bit's result-select cell for one
+with an extra OR input, with spare cells placed beside each ALU after global
+placement as the fallback. Each ALU's region keeps some free area.
+
+The OR lies on the forwarding loop. The patch alone is synthesized at the
+first synthesis to measure its delay and cell count. The base then keeps that
+delay plus 30 ps of setup slack on every path into ``fwd_word_q``. The plan's
+estimate of the delay is about 65 ps (61 to 80 ps with derate), so the reserve
+is about 95 to 110 ps until the measured figure replaces it. When you read a
+run record, compare the forwarding loop's slack with this reserve, not with
+zero. The trial of the
+saturating revision, run on an early routed base, records the cells added,
+instances moved and the loop's slack.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from the scan-mapped netlist at 52% starting
+utilization, in a 1.6 : 1 rectangle with its long side west to east. All
+sizes below are the plan's estimates, to be replaced by the first synthesis
+and first placement records.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - Scan flip-flops at 0.3645 um2
+     - about 27,000
+     - 9,840 um2
+   * - Other standard cells
+     - about 23,000
+     - about 2,200 um2
+   * - Data SRAMs, 8.36 x 33.6 um
+     - 16
+     - 4,494 um2
+   * - Tag SRAMs, 6.08 x 16.8 um
+     - 4
+     - 409 um2
+   * - Total
+     -
+     - about 16,900 um2
+   * - Core at 52%
+     -
+     - 16,900 / 0.52 = about 32,500 um2
+   * - Core at 1.6 : 1
+     -
+     - sqrt(1.6 x 32,500) = 228 um wide, 228 / 1.6 = 143 um high
+
+A count of the registers that the internal interfaces call for gives more
+than 27,000 flip-flops: about 17,900 in the queues at a depth of 8, about
+12,300 in the rest of the banks (fill, writeback and request buffers of a
+line each, X2 buffers, pipeline registers, table) and about 8,500 in the
+strips, of which the response buffers (4 entries of 77 bits for each port and
+bank) take 4,900. That is about 38,700 (estimate). At that count a depth of 8
+gives about 62,000 cells and a core of about 255 x 160 um, and a depth of 4
+comes nearest 50,000 cells. The first synthesis decides both the outline and
+``UQ_DEPTH``, and this table is then replaced by its figures.
+
+Regions
+~~~~~~~
+
+.. list-table:: Regions (core coordinates in um, origin south-west)
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - South strip
+     - 0 to 228
+     - 0 to 4
+     - Reset retiming, scan ports, clock entry
+   * - West strip
+     - 0 to 10
+     - 4 to 129
+     - Skid buffers and X1 registers in port order, port 0 at the north
+   * - Bank column ``b`` (b = 0 to 3)
+     - 10 + 51b to 61 + 51b
+     - 4 to 129
+     - Bank ``b``
+   * - East strip
+     - 214 to 228
+     - 4 to 129
+     - Landing registers, response buffers, output registers in port order,
+       configuration
+   * - North strip
+     - 0 to 228
+     - 129 to 143
+     - Link pin registers, arbiter, fill broadcast, writeback multiplexer
+
+The four columns share the 228 - 10 - 14 = 204 um between the west and east
+strips, 51 um each. The east strip is the tightest region. The response
+buffers alone are about 4,900 flip-flops (1,790 um2), more than its 14 x 125
+um holds, so they are placed by guide rather than fence and may spread into
+the east flank of column 3. The first placement record shows the
+density there.
+
+Bank columns and macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a column, the four data SRAMs form a 2 x 2 group of 8.36 + 14 + 8.36
+= 31 um, centered, which leaves flanks of about 10 um on each side.
+
+.. list-table:: Bank column (x from its west edge, y in core coordinates, um)
+   :header-rows: 1
+
+   * - Zone
+     - x
+     - y
+     - Contents
+   * - Above the group
+     - 0 to 51
+     - 119 to 129
+     - Fill buffer, writeback buffer, request register
+   * - Upper pair (way 0)
+     - SRAM 0 at 10.1 to 18.5, SRAM 1 at 32.5 to 40.9
+     - 85.4 to 119
+     - Data SRAMs
+   * - Band
+     - 0 to 51
+     - 63.4 to 85.4
+     - Tag SRAM at 22.5 to 28.5 and 66.0 to 82.8, X2 buffer, A, T, E and W
+       registers, table, ALU, valid, dirty and LRU bits
+   * - Lower pair (way 1)
+     - SRAM 2 at 10.1 to 18.5, SRAM 3 at 32.5 to 40.9
+     - 29.8 to 63.4
+     - Data SRAMs
+   * - Center channel
+     - 18.5 to 32.5
+     - 29.8 to 119
+     - SRAM pin wiring, address and write registers next to the pins
+   * - Flanks
+     - 0 to 10.1 and 40.9 to 51
+     - 29.8 to 119
+     - Update queues
+   * - Below the group
+     - 0 to 51
+     - 4 to 29.8
+     - Update queues
+
+Both SRAM macros have all their signal pins on their west edge, on M4. The
+even SRAMs (west of the channel) are mirrored about the vertical axis so
+that the data SRAMs' pins all face the 14 um center channel. The tag SRAM is
+placed unmirrored at the center of the band. No macro is rotated, which
+keeps their M4 pins and supply stripes horizontal. A script places the macros
+from their instance names (``u_bank_b`` / ``u_data`` / ``u_sram_m`` and
+``u_bank_b`` / ``u_tag`` / ``u_sram_tag``), computes each position from the
+bank index and the table above, and snaps it to the row and track grid.
+
+Pins and wiring
+~~~~~~~~~~~~~~~
+
+Command pins are on the west edge and response pins on the east edge, each in
+port order with port 0 at the north end. The memory link pins take the middle
+of the north edge, over the link registers. Clock, reset and scan pins are on
+the south edge.
+
+The band of all four columns, with M6 over the lower SRAM pairs, forms the
+west-to-east corridor for the crossbar and response buses. The busiest
+crossing, between columns 0 and 1, carries the X1 outputs and credits of
+banks 1 to 3 (3 x 100 wires) and the response, credits and statistics of bank
+0 (88 wires), about 390 in all. The band offers about 460 M4 and 340 M6
+tracks, less the M4 blocked over the tag SRAM (the SRAMs block M1 to M4), and
+the lower pair adds about 520 M6 tracks.
+
+The 512 link data wires and their control run along the north strip, with M6
+over the upper pairs, and drop into the top of each column. With the link in
+the middle of the strip, the crossing between columns 0 and 1 carries bank
+0's request (292 wires) and the fill broadcast (263 wires), about 560 in all.
+The 14 um strip offers about 290 M4 and 220 M6 tracks, and the upper pairs
+add about 520 M6 tracks.
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The standard cells have M1 and M2 rails along their rows. M5 and M6 straps
+cover the core. Over each SRAM a macro grid of M5 straps joins the macro's
+M4 supply stripes. M7, M8 and M9 straps carry the supply down from the
+block's supply pins, which are the M9 straps, about 21 for each net.
+
+The strap pitch is derived from the power at full activity, for a static drop
+below 2% of 0.63 V, 12.6 mV on each rail.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Source
+   * - 16 data SRAMs at 2 mW
+     - 32 mW
+     - specification
+   * - 4 tag SRAMs at 1 mW
+     - 4 mW
+     - specification
+   * - Flip-flop clock pins, 27,000 x 0.84 fJ a cycle x 900 MHz, all gates
+       open
+     - 20 mW
+     - estimate, library's slow-corner tables
+   * - Clock tree and logic
+     - 15 mW
+     - estimate
+   * - Total
+     - about 71 mW, 113 mA at 0.63 V
+     -
+
+The cells draw 35 mW / 0.63 V over about 27,600 um2, 2.0 uA/um2 on average,
+taken as 4 uA/um2 in the densest regions (estimate). A data SRAM draws
+2 mW / 0.63 V over 280.9 um2, 11.3 uA/um2. Each strap is treated as a line
+loaded uniformly and fed at both ends by the layer above, so its largest drop
+is ``r * J * p * L^2 / 8``, with ``r`` its resistance a micron, ``J`` the
+current density, ``p`` its pitch and ``L`` the pitch of the layer above.
+Pitches are for each net, with VDD and VSS straps interleaved. Resistances are
+the platform's layer values for M1 to M7. M8 and M9 are taken as 0.4 ohm a
+square (estimate).
+
+.. list-table:: Grid and static drop
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - r
+     - L
+     - Drop under cells
+     - Drop over SRAMs
+   * - M1 and M2 rails
+     - horizontal
+     - 0.018 um each
+     - 0.54 um
+     - 27.9 ohm/um (both)
+     - 5.4 um
+     - 0.22 mV
+     - 
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, 2.16 um over macros
+     - 3.86 ohm/um
+     - 10.8 um
+     - 1.22 mV
+     - 1.37 mV
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 10.8 um
+     - 1.32 ohm/um
+     - 10.8 um
+     - 0.83 mV
+     - 2.35 mV
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - 0.74 ohm/um
+     - 10.8 um
+     - 0.46 mV
+     - 1.31 mV
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - 0.25 ohm/um
+     - 10.8 um
+     - 0.16 mV
+     - 0.44 mV
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     -
+     -
+     -
+     -
+   * - Vias (estimate)
+     -
+     -
+     -
+     -
+     -
+     - about 3 mV
+     - about 3 mV
+   * - Total
+     -
+     -
+     -
+     -
+     -
+     - about 6 mV (0.9%)
+     - about 8.5 mV (1.35%)
+
+Adding the layers' largest drops overstates the total, because they do not
+all fall at one point. The tag SRAM is denser (15.5 uA/um2) but is only
+6 um wide, less than one M7 pitch, so the straps above M5 over it carry
+mostly the current of the cells around it. The straps take about 7% of the M5
+and M6 tracks and about 12% of the M7 tracks. The sign-off analysis gives
+the measured drop, from the workload's activity.
+
+
+Verification
+------------
+
+The specification and a transaction-level reference model come before the
+RTL. The self-checking testbench is written from this plan and the interface
+by someone other than the RTL's author. The bank pipeline and the link
+messages are model-checked before their RTL is written.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - workload
+     - Four commands a cycle spread over the four banks, three updates a
+       packet to one flow's line, with its miss rate stated. Prints
+       ``FIGURE bank_mcmd_per_s`` (at least 893) and ``FIGURE
+       hit_latency_cycles`` (at most 9), and gives the activity for power.
+       Its trace at the first RTL release is the reference that later RTL
+       must match cycle for cycle.
+   * - hashed
+     - The same traffic with hashed banks and no spreading, throughput
+       reported without a target
+   * - random
+     - Random commands, opcodes, ports and lines against the reference model
+   * - forwarding
+     - Every pair of opcodes on one word at distances of one to four
+       commands, meters included
+   * - misses
+     - Evictions, writebacks, waiting entries, full table and full queue,
+       held-back fills, replays from four banks to one port
+   * - configuration
+     - Every register, unknown addresses, configuration on ports 1 to 3,
+       unknown opcodes, counters
+   * - reset
+     - Each case of reset in traffic, and a command in the first cycle after
+       reset
+   * - findings
+     - One case for each review finding that names a bench case, and one
+       for each model counterexample
+
+The review's findings and the run that covers each are listed in the
+*Menton-FSC design review*. The run records of the layout (first synthesis,
+first placement, first clock tree, first global route and the trial of the
+saturating revision) each give both loops' worst slack.
