@@ -1,0 +1,75 @@
+# Menton-FSC
+
+SHELL := /bin/bash
+
+include $(wildcard tools/*.mk)
+-include model/model.mk
+include flow/settings.mk
+
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
+FLOW_COMMON := flow/setup.tcl flow/settings.mk
+PICTURE_VIEWER ?= openroad
+
+.PHONY: floorplan place ci-flow layout-check-tests layout-clean
+
+floorplan: $(LAYOUT_DIR)/3_scan.odb
+
+place: $(LAYOUT_DIR)/4_3_dplace.odb $(LAYOUT_REPORTS)/place.done
+
+ci-flow: $(LAYOUT_REPORTS)/ci.done
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
+
+# Floorplan, macros and pins
+$(LAYOUT_DIR)/1_3_pins.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+	mkdir -p $(LAYOUT_LOGS)
+	$(call layout_run,flow/floorplan.tcl,$(LAYOUT_LOGS)/1_floorplan.log)
+
+# Taps and power grid
+$(LAYOUT_DIR)/2_2_grid.odb: $(LAYOUT_DIR)/1_3_pins.odb flow/power.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/power.tcl,$(LAYOUT_LOGS)/2_power.log)
+
+# Scan flip-flops
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_2_grid.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/scan_swap.tcl,$(LAYOUT_LOGS)/3_scan.log)
+
+# Global placement
+$(LAYOUT_DIR)/4_1_gplace.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC) flow/global_place.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/global_place.tcl,$(LAYOUT_LOGS)/4_1_gplace.log)
+
+# Scan chains and scan enable tree
+$(LAYOUT_DIR)/4_2_stitch.odb: $(LAYOUT_DIR)/4_1_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/scan_stitch.tcl,$(LAYOUT_LOGS)/4_2_stitch.log)
+
+# Detailed placement
+$(LAYOUT_DIR)/4_3_dplace.odb: $(LAYOUT_DIR)/4_2_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/detail_place.tcl,$(LAYOUT_LOGS)/4_3_dplace.log)
+
+# Reports, checks and pictures of the placed design
+$(LAYOUT_REPORTS)/place.done: $(LAYOUT_DIR)/4_3_dplace.odb $(LAYOUT_SDC) flow/report.tcl flow/checks.tcl \
+		flow/pictures.tcl scripts/check_floorplan.tcl scripts/loop_slack.tcl
+	mkdir -p $(LAYOUT_REPORTS)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,flow/report.tcl,$(LAYOUT_LOGS)/5_report.log)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,flow/checks.tcl,$(LAYOUT_LOGS)/5_checks.log)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,scripts/check_floorplan.tcl,$(LAYOUT_LOGS)/5_check_floorplan.log)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,scripts/loop_slack.tcl,$(LAYOUT_LOGS)/5_loop_slack.log)
+	LAYOUT_STAGE=4_3_dplace QT_QPA_PLATFORM=offscreen $(PICTURE_VIEWER) -no_splash -exit flow/pictures.tcl \
+		> $(LAYOUT_LOGS)/5_pictures.log 2>&1
+	touch $@
+
+# Checks that CI runs once the chains are stitched on the global placement
+$(LAYOUT_REPORTS)/ci.done: $(LAYOUT_DIR)/4_2_stitch.odb $(LAYOUT_SDC) flow/checks.tcl scripts/check_floorplan.tcl \
+		scripts/loop_slack.tcl
+	mkdir -p $(LAYOUT_REPORTS)
+	LAYOUT_STAGE=4_2_stitch $(call layout_run,flow/checks.tcl,$(LAYOUT_LOGS)/ci_checks.log)
+	LAYOUT_STAGE=4_2_stitch $(call layout_run,scripts/check_floorplan.tcl,$(LAYOUT_LOGS)/ci_check_floorplan.log)
+	LAYOUT_STAGE=4_2_stitch $(call layout_run,scripts/loop_slack.tcl,$(LAYOUT_LOGS)/ci_loop_slack.log)
+	touch $@
+
+# Bad inputs on which each layout check must fail
+layout-check-tests: $(LAYOUT_DIR)/4_3_dplace.odb
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/floorplan_bad.tcl,$(LAYOUT_LOGS)/test_floorplan_bad.log)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/flow_checks_bad.tcl,$(LAYOUT_LOGS)/test_flow_checks_bad.log)
+	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/loop_slack_bad.tcl,$(LAYOUT_LOGS)/test_loop_slack_bad.log)

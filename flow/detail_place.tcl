@@ -1,0 +1,18 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_2_stitch
+read_constraints
+
+# Repair slew, load and fanout after stitching, then setup, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage 4_3_dplace

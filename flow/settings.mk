@@ -1,0 +1,54 @@
+# Layout settings by stage
+
+# Inputs
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export LAYOUT_NETLIST  ?= build/synth/menton_fsc.v
+export LAYOUT_SDC      ?= constraints/func.sdc
+export LAYOUT_DIR      ?= build/layout
+export LAYOUT_VT       ?= L R SL
+export LAYOUT_MACROS   ?= fakeregfile_128x64 fakeregfile_32x46
+
+# Cells that repairs leave alone; SLVT is kept to what synthesis chose, under its share of the cells
+export DONT_USE_CELLS   ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_SL
+
+# Floorplan
+export CORE_UTILIZATION ?= 52
+export CORE_ASPECT      ?= 1.6
+export CORE_MARGIN      ?= 1.08
+export STRIP_WEST       ?= 10
+export STRIP_EAST       ?= 14
+export STRIP_NORTH      ?= 14
+export STRIP_SOUTH      ?= 4
+
+# Macros
+export SRAM_CHANNEL     ?= 14
+export SRAM_FILL_GAP    ?= 10
+export SRAM_BAND        ?= 22
+export MACRO_HALO       ?= 1.08
+
+# Pins and routing layers
+export PIN_LAYER_HOR    ?= M4
+export PIN_LAYER_VER    ?= M5
+export PIN_CORNER_GAP   ?= 4
+export SIGNAL_LAYERS    ?= M2-M7
+export CLOCK_LAYERS     ?= M4-M7
+
+# Taps and power grid
+export TAP_CELL         ?= TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     ?= 25
+export PDN_M5_PITCH     ?= 4.32
+export PDN_M6_PITCH     ?= 5.4
+export PDN_M7_PITCH     ?= 10.8
+export PDN_M8_PITCH     ?= 10.8
+export PDN_M9_PITCH     ?= 10.8
+export PDN_SRAM_M5_PITCH ?= 2.16
+
+# Scan
+export SCAN_CHAINS      ?= 16
+export SCAN_ENABLE      ?= scan_en
+export SCAN_BUFFER      ?= BUFx4_ASAP7_75t_L
+export SCAN_TREE_FANOUT ?= 32
+
+# Placement
+export PLACE_DENSITY    ?= 0.62
+export PLACE_SEED       ?= 1
