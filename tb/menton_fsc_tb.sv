@@ -1,0 +1,1316 @@
+// Menton-FSC top-level testbench
+
+`timescale 1ns / 1ps
+
+module menton_fsc_tb;
+  import fsc_reference::*;
+  import fsc_bench::*;
+
+  // Ports of the design
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = 16'd0;
+  wire  [15:0]  scan_out;
+  logic         cmd_valid [4];
+  logic [95:0]  cmd_data [4];
+  wire          cmd_ready [4];
+  wire          rsp_valid [4];
+  wire  [63:0]  rsp_data [4];
+  wire  [7:0]   rsp_tag [4];
+  wire  [3:0]   rsp_status [4];
+  wire          mem_req_valid;
+  wire          mem_req_write;
+  wire          mem_req_last;
+  wire  [4:0]   mem_req_id;
+  wire  [27:0]  mem_req_addr;
+  wire  [255:0] mem_req_data;
+  logic         mem_req_ready = 1'b0;
+  logic         mem_fill_valid = 1'b0;
+  logic [4:0]   mem_fill_id = 5'd0;
+  logic         mem_fill_last = 1'b0;
+  logic [255:0] mem_fill_data = 256'd0;
+  wire          mem_fill_ready;
+
+  menton_fsc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cmd0_valid     (cmd_valid[0]),
+    .cmd0_data      (cmd_data[0]),
+    .cmd0_ready     (cmd_ready[0]),
+    .cmd1_valid     (cmd_valid[1]),
+    .cmd1_data      (cmd_data[1]),
+    .cmd1_ready     (cmd_ready[1]),
+    .cmd2_valid     (cmd_valid[2]),
+    .cmd2_data      (cmd_data[2]),
+    .cmd2_ready     (cmd_ready[2]),
+    .cmd3_valid     (cmd_valid[3]),
+    .cmd3_data      (cmd_data[3]),
+    .cmd3_ready     (cmd_ready[3]),
+    .rsp0_valid     (rsp_valid[0]),
+    .rsp0_data      (rsp_data[0]),
+    .rsp0_tag       (rsp_tag[0]),
+    .rsp0_status    (rsp_status[0]),
+    .rsp1_valid     (rsp_valid[1]),
+    .rsp1_data      (rsp_data[1]),
+    .rsp1_tag       (rsp_tag[1]),
+    .rsp1_status    (rsp_status[1]),
+    .rsp2_valid     (rsp_valid[2]),
+    .rsp2_data      (rsp_data[2]),
+    .rsp2_tag       (rsp_tag[2]),
+    .rsp2_status    (rsp_status[2]),
+    .rsp3_valid     (rsp_valid[3]),
+    .rsp3_data      (rsp_data[3]),
+    .rsp3_tag       (rsp_tag[3]),
+    .rsp3_status    (rsp_status[3]),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_write  (mem_req_write),
+    .mem_req_last   (mem_req_last),
+    .mem_req_id     (mem_req_id),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_data   (mem_req_data),
+    .mem_req_ready  (mem_req_ready),
+    .mem_fill_valid (mem_fill_valid),
+    .mem_fill_id    (mem_fill_id),
+    .mem_fill_last  (mem_fill_last),
+    .mem_fill_data  (mem_fill_data),
+    .mem_fill_ready (mem_fill_ready)
+  );
+
+  // Run settings
+  string            test_name;
+  int               seed;
+  bit               trace;
+  bit               keep_going;
+  real              period_ns;
+  longint           watchdog_cycles;
+
+  // Bench state
+  backing_memory    memory;
+  scoreboard        board;
+  memory_controller controller;
+  port_driver       drivers [4];
+  traffic_generator traffic;
+  longint           cycle = -1;
+  bit               rst_previous = 1'b1;
+  longint           reset_edge = -1;
+  bit               reset_applied = 1'b1;
+  bit               in_reset = 1'b1;
+  longint           release_edge = -1;
+  bit               ready_risen [5];
+  bit               outputs_checked = 1'b0;
+  bit               ready_low_seen [4];
+  longint           stalled_cycles [4];
+  bit               finished = 1'b0;
+  int               fresh_serial = 0;
+
+  // Reference trace of the workload run
+  string            trace_file = "tests/cases/workload_trace.txt";
+  bit               trace_check = 1'b0;
+  int               trace_index = 0;
+  longint           reference_cycle [$];
+  int               reference_port [$];
+  bit [7:0]         reference_tag [$];
+  bit [63:0]        reference_data [$];
+  bit [3:0]         reference_status [$];
+
+  // Clock
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    while (!finished) begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // End of a run: the clock stops, so the simulation ends with this verdict as its last line
+  task automatic finish_run(string reason);
+    int count, worst, late;
+    if (finished) return;
+    finished = 1;
+    $display("bench: %0d commands, %0d responses, %0d status checks, %0d word checks, %0d meter times, %0d writeback words (%0d unresolved after a reset)",
+             board.commands.size(), board.responses, board.status_checks, board.data_checks, board.meter_checks,
+             board.writeback_checks, board.writeback_unresolved);
+    $display("bench: %0d fill requests, %0d fills, %0d writebacks, %0d commands dropped by reset, at most %0d orders a word",
+             controller.fill_requests, controller.fills, controller.writebacks, board.dropped_commands, board.max_states);
+    $display("bench: statistics reads %0d exact, %0d during traffic", board.config_exact_reads, board.config_loose_reads);
+    $display("FIGURE cycles %0d", cycle);
+    if (reason == "" && board.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d errors", board.error_count);
+      $display("BENCH FAIL %s", reason != "" ? reason : board.first_error);
+    end
+  endtask
+
+  // Sample every port at each edge, then drive the next cycle
+  always @(posedge clk) begin
+    bit reset_now;
+    cycle++;
+    reset_now = !rst_n;
+
+    // Reset edges
+    if (reset_now && rst_previous) begin
+      reset_edge = cycle;
+      reset_applied = 0;
+    end
+    if (reset_now) in_reset = 1;
+    if (reset_edge >= 0 && !reset_applied && cycle >= reset_edge + 3) begin
+      board.reset_logic(cycle);
+      reset_applied = 1;
+    end
+    if (!reset_now && rst_previous == 1'b0) begin
+      release_edge = cycle;
+      in_reset = 0;
+      board.reset_released(cycle);
+      for (int i = 0; i < 5; i++) ready_risen[i] = 0;
+    end
+
+    // Every ready and mem_req_valid low from the first retiming register
+    if (rst_previous == 1'b0 && cycle > 0) begin
+      for (int p = 0; p < 4; p++)
+        if (cmd_ready[p] !== 1'b0)
+          board.fail($sformatf("reset: cmd%0d_ready is %b at cycle %0d, %0d cycles after rst_n was sampled low",
+                               p, cmd_ready[p], cycle, cycle - reset_edge));
+      if (mem_fill_ready !== 1'b0)
+        board.fail($sformatf("reset: mem_fill_ready is %b at cycle %0d, %0d cycles after rst_n was sampled low",
+                             mem_fill_ready, cycle, cycle - reset_edge));
+      if (mem_req_valid !== 1'b0)
+        board.fail($sformatf("reset: mem_req_valid is %b at cycle %0d, %0d cycles after rst_n was sampled low",
+                             mem_req_valid, cycle, cycle - reset_edge));
+    end
+
+    // Readies rise within four cycles of the release
+    if (release_edge >= 0 && cycle > release_edge && cycle <= release_edge + 4) begin
+      for (int p = 0; p < 4; p++) if (cmd_ready[p] === 1'b1) ready_risen[p] = 1;
+      if (mem_fill_ready === 1'b1) ready_risen[4] = 1;
+      if (cycle == release_edge + 4 && !reset_now)
+        for (int i = 0; i < 5; i++)
+          if (!ready_risen[i])
+            board.fail($sformatf("reset: %s still low four cycles after the release at cycle %0d",
+                                 i < 4 ? $sformatf("cmd%0d_ready", i) : "mem_fill_ready", release_edge));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!reset_now && cmd_ready[p] === 1'b0) ready_low_seen[p] = 1;
+      if (!reset_now && cmd_valid[p] && cmd_ready[p] !== 1'b1) stalled_cycles[p]++;
+    end
+
+    // No unknown output once the first reset has acted
+    if (reset_applied && reset_edge >= 0) outputs_checked = 1;
+    if (outputs_checked) check_known();
+
+    // Responses, once the first reset has reached the logic
+    for (int p = 0; p < 4; p++) begin
+      if (!outputs_checked) begin
+      end else if (rsp_valid[p] === 1'b1) begin
+        if (trace && release_edge >= 0)
+          $display("TRACE %0d %0d %02h %016h %1h", cycle - release_edge, p, rsp_tag[p], rsp_data[p], rsp_status[p]);
+        if (trace_check) compare_trace(p);
+        if (reset_applied && in_reset)
+          board.fail($sformatf("response on port %0d at cycle %0d, %0d cycles after rst_n was sampled low",
+                               p, cycle, cycle - reset_edge));
+        else
+          board.response(p, rsp_data[p], rsp_tag[p], rsp_status[p], cycle);
+      end else if (outputs_checked && (rsp_data[p] !== 64'd0 || rsp_tag[p] !== 8'd0 || rsp_status[p] !== 4'd0)) begin
+        board.fail($sformatf("port %0d: response fields not zero at cycle %0d while rsp%0d_valid is low", p, cycle, p));
+      end
+    end
+
+    // Memory controller
+    controller.step(cycle, reset_now, outputs_checked && rst_previous && mem_req_valid === 1'b1, mem_req_write, mem_req_last,
+                    mem_req_id, mem_req_addr, mem_req_data, outputs_checked && rst_previous && mem_fill_ready === 1'b1);
+    mem_req_ready <= controller.req_ready;
+    mem_fill_valid <= controller.fill_valid;
+    mem_fill_id <= controller.fill_id;
+    mem_fill_last <= controller.fill_valid & controller.fill_last;
+    mem_fill_data <= controller.fill_data;
+
+    // Engines
+    for (int p = 0; p < 4; p++) begin
+      drivers[p].step(cycle, cmd_ready[p] === 1'b1 && !reset_now);
+      cmd_valid[p] <= drivers[p].valid;
+      cmd_data[p] <= drivers[p].data;
+    end
+
+    rst_previous = !reset_now;
+    if (cycle >= watchdog_cycles) finish_run($sformatf("watchdog: run still going at cycle %0d", cycle));
+    if (board.error_count > 0 && !keep_going) finish_run("");
+  end
+
+  // Read the reference trace: cycle since the reset release, port, tag, data, status
+  function automatic void load_trace();
+    int file, fields;
+    string text;
+    longint cycle_value;
+    int port_value;
+    bit [7:0] tag_value;
+    bit [63:0] data_value;
+    bit [3:0] status_value;
+    file = $fopen(trace_file, "r");
+    if (file == 0) begin
+      board.fail($sformatf("workload: reference trace %s not found", trace_file));
+      return;
+    end
+    while (!$feof(file)) begin
+      if ($fgets(text, file) == 0) break;
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") continue;
+      fields = $sscanf(text, "%d %d %h %h %h", cycle_value, port_value, tag_value, data_value, status_value);
+      if (fields != 5) begin
+        board.fail($sformatf("workload: unreadable line in %s: %s", trace_file, text));
+        break;
+      end
+      reference_cycle.push_back(cycle_value);
+      reference_port.push_back(port_value);
+      reference_tag.push_back(tag_value);
+      reference_data.push_back(data_value);
+      reference_status.push_back(status_value);
+    end
+    $fclose(file);
+    if (reference_cycle.size() == 0) board.fail($sformatf("workload: reference trace %s is empty", trace_file));
+    $display("workload: %0d responses in the reference trace %s", reference_cycle.size(), trace_file);
+  endfunction
+
+  // Each response against the reference trace, in order and cycle for cycle
+  function automatic void compare_trace(int p);
+    if (trace_index >= reference_cycle.size()) begin
+      board.fail($sformatf("workload: response %0d at cycle %0d beyond the %0d of the reference trace",
+                           trace_index + 1, cycle - release_edge, reference_cycle.size()));
+    end else if (reference_cycle[trace_index] != cycle - release_edge || reference_port[trace_index] != p
+                 || reference_tag[trace_index] != rsp_tag[p] || reference_data[trace_index] != rsp_data[p]
+                 || reference_status[trace_index] != rsp_status[p]) begin
+      board.fail($sformatf("workload: response %0d differs from the reference trace: expected cycle %0d port %0d tag %02h data %016h status %1h, seen cycle %0d port %0d tag %02h data %016h status %1h",
+                           trace_index + 1, reference_cycle[trace_index], reference_port[trace_index],
+                           reference_tag[trace_index], reference_data[trace_index], reference_status[trace_index],
+                           cycle - release_edge, p, rsp_tag[p], rsp_data[p], rsp_status[p]));
+    end
+    trace_index++;
+  endfunction
+
+  // Outputs that carry values in function
+  function automatic void check_known();
+    for (int p = 0; p < 4; p++)
+      if ($isunknown({cmd_ready[p], rsp_valid[p], rsp_data[p], rsp_tag[p], rsp_status[p]}))
+        board.fail($sformatf("unknown value on command or response port %0d at cycle %0d", p, cycle));
+    if ($isunknown({mem_req_valid, mem_fill_ready}))
+      board.fail($sformatf("unknown mem_req_valid or mem_fill_ready at cycle %0d", cycle));
+    if (mem_req_valid === 1'b1 && $isunknown({mem_req_write, mem_req_last, mem_req_id, mem_req_addr}))
+      board.fail($sformatf("unknown request fields at cycle %0d", cycle));
+    if (mem_req_valid === 1'b1 && mem_req_write === 1'b1 && $isunknown(mem_req_data))
+      board.fail($sformatf("unknown writeback data at cycle %0d", cycle));
+  endfunction
+
+  // Helpers for the test sequences, which act at falling edges
+  function automatic longint soon(int offset = 0);
+    return cycle + 2 + offset;
+  endfunction
+
+  function automatic command_item issue(int port, bit [2:0] opcode, bit [27:0] line, bit [2:0] word,
+                                        bit [53:0] operand, longint at = 0, int expect_hit = -1,
+                                        int expect_latency = -1);
+    return drivers[port].push(make_command(opcode, 0, line, word, operand), at, expect_hit, expect_latency);
+  endfunction
+
+  function automatic bit [27:0] fresh(int bank, int set);
+    fresh_serial++;
+    return line_at(2'(bank), 5'(set), 21'(21'h08_0000 + fresh_serial * 3));
+  endfunction
+
+  function automatic bit drivers_idle();
+    for (int p = 0; p < 4; p++) if (!drivers[p].idle()) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_answered(string what, int limit = 3000);
+    int waited = 0;
+    while (!(board.outstanding == 0 && drivers_idle()) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      board.fail($sformatf("%s: %0d commands still unanswered after %0d cycles", what, board.outstanding, limit));
+  endtask
+
+  task automatic wait_quiet(string what, int limit = 3000);
+    int waited = 0;
+    wait_answered(what, limit);
+    while (!controller.idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) board.fail($sformatf("%s: link still busy after %0d cycles", what, limit));
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  task automatic expect_taken(command_item item, longint at, string what);
+    if (item.taken != at)
+      board.fail($sformatf("stimulus of %s: command taken at cycle %0d, planned for %0d", what, item.taken, at));
+  endtask
+
+  task automatic expect_hit_status(command_item item, bit hit, string what);
+    if (item.id < 0 || !board.commands[item.id].answered)
+      board.fail($sformatf("%s: command not answered", what));
+    else if (board.commands[item.id].hit() != hit)
+      board.fail($sformatf("%s: expected a %s: %s", what, hit ? "hit" : "miss", board.commands[item.id].describe()));
+  endtask
+
+  // Load a line clean with one read and wait for it
+  task automatic load_line(bit [27:0] line, int port = 0);
+    void'(issue(port, OP_READ, line, 0, 0));
+    wait_answered("load line");
+  endtask
+
+  task automatic reset_block(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  function automatic int writebacks_of(bit [27:0] line);
+    int count = 0;
+    foreach (controller.writeback_lines[i]) if (controller.writeback_lines[i] == line) count++;
+    return count;
+  endfunction
+
+  // Runs
+  // Sustained workload: four commands a cycle over four banks, three updates a packet
+  task automatic run_workload();
+    longint window_start, window_end, quiet_start, quiet_end;
+    int warm_commands;
+    longint bank_commands [4];
+    longint window_commands, window_data, window_misses;
+    real slowest, figure, miss_rate;
+    int count, worst, late, quiet_count, quiet_worst;
+    watchdog_cycles = 20000;
+    traffic = new(TRAFFIC_WORKLOAD, 64'(seed) * 977 + 5);
+    traffic.build_working_set(28, 4);
+    traffic.cold_ppm = 1500;
+    controller.ready_percent = 90;
+    controller.latency_min = 24;
+    controller.latency_max = 80;
+    for (int p = 0; p < 4; p++) drivers[p].traffic = traffic;
+
+    // The run of the first seed must repeat the reference trace, unless it is making a new one
+    if (seed == 1 && !trace) begin
+      load_trace();
+      trace_check = board.error_count == 0;
+    end
+
+    // Warm-up: every working line and two lines of each cold set, then a pause so that
+    // no response of the warm-up is still queued at a port
+    traffic.enabled = 1;
+    while (!traffic.warm_done()) @(negedge clk);
+    warm_commands = board.commands.size();
+    traffic.enabled = 0;
+    wait_answered("workload warm-up");
+    traffic.warmed = 1;
+    $display("workload: warm-up of %0d commands answered at cycle %0d", warm_commands, cycle);
+
+    // Measured window
+    traffic.enabled = 1;
+    window_start = cycle + 100;
+    window_end = window_start + 6000;
+    wait_until(window_start);
+    for (int p = 0; p < 4; p++) stalled_cycles[p] = 0;
+    wait_until(window_end);
+    $display("workload: commands held by a low ready in the window: %0d, %0d, %0d and %0d cycles on ports 0 to 3",
+             stalled_cycles[0], stalled_cycles[1], stalled_cycles[2], stalled_cycles[3]);
+    traffic.enabled = 0;
+    wait_answered("workload drain");
+
+    // The same traffic without fresh lines, where every hit is uncontended
+    traffic.cold_ppm = 0;
+    traffic.enabled = 1;
+    quiet_start = cycle + 20;
+    quiet_end = quiet_start + 600;
+    wait_until(quiet_end);
+    traffic.enabled = 0;
+    wait_answered("workload latency drain");
+
+    // Served commands of each bank and misses in the window
+    for (int b = 0; b < 4; b++) bank_commands[b] = 0;
+    window_commands = 0;
+    window_data = 0;
+    window_misses = 0;
+    foreach (board.commands[i]) begin
+      command_record record = board.commands[i];
+      if (record.taken < window_start || record.taken >= window_end) continue;
+      bank_commands[bank_of(record.command.line)]++;
+      window_commands++;
+      if (record.is_data()) begin
+        window_data++;
+        if (record.answered && !record.hit()) window_misses++;
+      end
+    end
+    slowest = 1.0e9;
+    for (int b = 0; b < 4; b++) begin
+      real rate = real'(bank_commands[b]) / real'(window_end - window_start);
+      $display("workload: bank %0d served %0d commands, %0.4f a cycle", b, bank_commands[b], rate);
+      if (rate < slowest) slowest = rate;
+    end
+    figure = slowest * 900.0;
+    miss_rate = 100.0 * real'(window_misses) / real'(window_data);
+    $display("workload: miss rate %0.3f%% (%0d of %0d commands in the window), %0d fresh-line packets in the run",
+             miss_rate, window_misses, window_data, traffic.cold_packets);
+    board.hit_latency(window_start, window_end, count, worst, late);
+
+    // Without misses every hit is uncontended: one command a cycle for each bank and each port
+    quiet_count = 0;
+    quiet_worst = 0;
+    foreach (board.commands[i]) begin
+      command_record record = board.commands[i];
+      if (record.taken < quiet_start || record.taken >= quiet_end) continue;
+      if (!record.hit()) board.fail($sformatf("workload: miss in the phase without misses: %s", record.describe()));
+      quiet_count++;
+      if (record.answered_at - record.taken > quiet_worst) quiet_worst = int'(record.answered_at - record.taken);
+    end
+    $display("workload: %0d uncontended hits in the window, longest %0d cycles; %0d after it without misses, longest %0d cycles",
+             count, worst, quiet_count, quiet_worst);
+    if (quiet_worst > worst) worst = quiet_worst;
+    $display("FIGURE bank_mcmd_per_s %0.1f", figure);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (figure < 893.0) board.fail($sformatf("workload: slowest bank serves %0.1f M commands/s, below 893", figure));
+    if (miss_rate >= 0.8) board.fail($sformatf("workload: miss rate %0.3f%% not under 0.8%%", miss_rate));
+    if (quiet_count < 1000) board.fail($sformatf("workload: only %0d uncontended hits to measure the latency", quiet_count));
+    if (worst != HIT_LATENCY) board.fail($sformatf("workload: uncontended hit latency %0d, not %0d", worst, HIT_LATENCY));
+    if (trace_check)
+      $display("workload: %0d responses so far match the reference trace cycle for cycle", trace_index);
+  endtask
+
+  // Hashed banks without spreading
+  task automatic run_hashed();
+    longint window_start, window_end;
+    longint bank_commands [4];
+    real slowest, mean;
+    int warm_commands;
+    watchdog_cycles = 12000;
+    traffic = new(TRAFFIC_HASHED, 64'(seed) * 131 + 7);
+    traffic.build_working_set(16, 0);
+    controller.ready_percent = 90;
+    controller.latency_min = 24;
+    controller.latency_max = 80;
+    for (int p = 0; p < 4; p++) drivers[p].traffic = traffic;
+    traffic.enabled = 1;
+    while (!traffic.warm_done()) @(negedge clk);
+    warm_commands = board.commands.size();
+    begin
+      bit done = 0;
+      while (!done) begin
+        @(negedge clk);
+        done = 1;
+        for (int i = 0; i < warm_commands; i++) if (!board.commands[i].answered) done = 0;
+      end
+    end
+    traffic.warmed = 1;
+    window_start = cycle + 100;
+    window_end = window_start + 2500;
+    wait_until(window_end);
+    traffic.enabled = 0;
+    wait_answered("hashed drain");
+    for (int b = 0; b < 4; b++) bank_commands[b] = 0;
+    foreach (board.commands[i])
+      if (board.commands[i].taken >= window_start && board.commands[i].taken < window_end)
+        bank_commands[bank_of(board.commands[i].command.line)]++;
+    slowest = 1.0e9;
+    mean = 0;
+    for (int b = 0; b < 4; b++) begin
+      real rate = real'(bank_commands[b]) / real'(window_end - window_start);
+      mean += rate / 4.0;
+      if (rate < slowest) slowest = rate;
+    end
+    $display("hashed: %0.3f commands a bank a cycle on average, slowest bank %0.3f (%0.1f M commands/s), no target",
+             mean, slowest, slowest * 900.0);
+  endtask
+
+  // Random traffic with misses, evictions, out-of-order fills and backpressure
+  task automatic run_random();
+    int sets_per_bank, lines_per_set, traffic_cycles;
+    watchdog_cycles = 30000;
+    traffic = new(TRAFFIC_RANDOM, 64'(seed) * 7919 + 3);
+    case (seed)
+      2: begin
+        sets_per_bank = 2;
+        lines_per_set = 4;
+        traffic.offer_percent = 90;
+        controller.ready_percent = 25;
+        controller.latency_min = 1;
+        controller.latency_max = 300;
+        controller.fill_percent = 60;
+        traffic_cycles = 3000;
+      end
+      3: begin
+        sets_per_bank = 6;
+        lines_per_set = 3;
+        traffic.offer_percent = 100;
+        traffic.repeat_percent = 50;
+        controller.ready_percent = 80;
+        controller.latency_min = 10;
+        controller.latency_max = 40;
+        traffic_cycles = 3000;
+      end
+      default: begin
+        sets_per_bank = 2;
+        lines_per_set = 3;
+        traffic.offer_percent = 60;
+        controller.ready_percent = 60;
+        controller.latency_min = 4;
+        controller.latency_max = 120;
+        controller.fill_percent = 80;
+        traffic_cycles = 3500;
+      end
+    endcase
+    if (traffic.repeat_percent == 0) traffic.repeat_percent = 30;
+    traffic.config_percent = 3;
+    traffic.error_percent = 2;
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < sets_per_bank; s++)
+        for (int l = 0; l < lines_per_set; l++)
+          traffic.pool.push_back(fresh(b, 3 + 5 * s));
+    $display("random: %0d lines over %0d sets of each bank, request ready %0d%%, fill latency %0d to %0d",
+             traffic.pool.size(), sets_per_bank, controller.ready_percent, controller.latency_min, controller.latency_max);
+    for (int p = 0; p < 4; p++) begin
+      drivers[p].traffic = traffic;
+      drivers[p].withdraw_percent = 10;
+    end
+    traffic.enabled = 1;
+    for (int step = 0; step < traffic_cycles / 500; step++) begin
+      wait_cycles(500);
+      $display("random: cycle %0d, %0d commands, %0d fills, %0d writebacks", cycle, board.commands.size(),
+               controller.fills, controller.writebacks);
+    end
+    traffic.enabled = 0;
+    wait_answered("random drain", 5000);
+    if (controller.writebacks == 0) board.fail("random: no dirty eviction took place");
+  endtask
+  // Operands that exercise every opcode
+  function automatic bit [53:0] operand_for(bit [2:0] opcode, random_source random);
+    bit [3:0] shift;
+    bit [31:0] burst, value;
+    bit [15:0] length;
+    bit [7:0] mask;
+    case (opcode)
+      OP_ADD:      return 54'(random.next());
+      OP_BYTE_ADD: return 54'(random.below(65536));
+      OP_METER: begin
+        shift = 4'(random.below(6));
+        burst = 32'(random.range(100, 100000));
+        length = 16'(random.range(1, 4000));
+        return meter_operand(shift, burst, length);
+      end
+      OP_WRITE: begin
+        mask = 8'(random.next());
+        value = 32'(random.next());
+        return write_operand(mask, value);
+      end
+      default:     return 54'd0;
+    endcase
+  endfunction
+
+  // Same-word updates at distances 1 to 3, and read-then-meter (R6)
+  task automatic run_forward();
+    random_source random = new(64'(seed) * 4099 + 11);
+    bit [2:0] firsts [$] = '{OP_ADD, OP_ADD, OP_BYTE_ADD, OP_WRITE, OP_ADD, OP_METER, OP_ADD, OP_WRITE, OP_METER,
+                            OP_READ, OP_METER, OP_METER, OP_READ, OP_WRITE, OP_BYTE_ADD, OP_METER};
+    bit [2:0] seconds [$] = '{OP_ADD, OP_BYTE_ADD, OP_ADD, OP_ADD, OP_WRITE, OP_METER, OP_METER, OP_METER, OP_READ,
+                             OP_METER, OP_ADD, OP_WRITE, OP_READ, OP_WRITE, OP_METER, OP_BYTE_ADD};
+    bit [27:0] line = fresh(0, 1);
+    bit [27:0] other = fresh(0, 2);
+    watchdog_cycles = 12000;
+    load_line(line);
+    load_line(other);
+
+    // Pairs of commands on one word
+    foreach (firsts[i])
+      for (int distance = 1; distance <= 3; distance++) begin
+        longint t = soon(2);
+        bit [2:0] word = 3'(i % 7);
+        int second_port = (i + distance) % 4;
+        command_item first = issue(0, firsts[i], line, word, operand_for(firsts[i], random), t, 1, HIT_LATENCY);
+        command_item second = issue(second_port, seconds[i], line, word, operand_for(seconds[i], random), t + distance, 1,
+                                    HIT_LATENCY);
+        wait_answered("forward pair");
+        expect_taken(first, t, "forward pair");
+        expect_taken(second, t + distance, "forward pair");
+      end
+    $display("forward: %0d pairs at distances 1 to 3 done at cycle %0d", firsts.size() * 3, cycle);
+
+    // Runs of four on one word from four ports, and interleaved words
+    for (int round = 0; round < 12; round++) begin
+      longint t = soon(2);
+      bit [2:0] word = 3'(round % 4);
+      command_item items [$];
+      for (int k = 0; k < 4; k++) begin
+        bit [2:0] opcode;
+        opcode = 3'(random.below(5));
+        items.push_back(issue(k, opcode, line, round % 3 == 2 ? 3'(word + k % 2) : word, operand_for(opcode, random),
+                              t + k, 1, HIT_LATENCY));
+      end
+      wait_answered("forward run");
+      foreach (items[k]) expect_taken(items[k], t + k, "forward run");
+    end
+
+    // Read, then meter one to three cycles later, with 1,000 cycles of credit
+    for (int distance = 1; distance <= 3; distance++) begin
+      longint t = soon(2);
+      longint meter_at = t + 10 + distance;
+      bit [31:0] meter_now = 32'(meter_at + TAG_STAGE - release_edge);
+      command_item read, meter;
+      void'(issue(0, OP_WRITE, line, 7, write_operand(8'h0F, meter_now - 1000), t, 1, HIT_LATENCY));
+      void'(issue(0, OP_WRITE, line, 7, write_operand(8'hF0, 100), t + 1, 1, HIT_LATENCY));
+      read = issue(2, OP_READ, line, 7, 0, t + 10, 1, HIT_LATENCY);
+      meter = issue(3, OP_METER, line, 7, meter_operand(0, 100000, 500), meter_at, 1, HIT_LATENCY);
+      wait_answered("read then meter");
+      expect_taken(meter, meter_at, "read then meter");
+      if (board.commands[meter.id].data != {32'd600, meter_now} || !board.commands[meter.id].status[STATUS_CONFORM])
+        board.fail($sformatf("read then meter at distance %0d: expected %016h and conform, seen %016h status %b",
+                             distance, {32'd600, meter_now}, board.commands[meter.id].data, board.commands[meter.id].status));
+      $display("forward: read then meter at distance %0d gives %016h", distance, board.commands[meter.id].data);
+    end
+
+    // Four ports on one word in one cycle, in an order the block chooses
+    for (int round = 0; round < 6; round++) begin
+      longint t = soon(2);
+      for (int k = 0; k < 4; k++) begin
+        bit [2:0] drawn, opcode;
+        drawn = 3'(random.below(5));
+        opcode = round % 2 == 0 ? OP_ADD : drawn;
+        void'(issue(k, opcode, line, 3'(round % 2), operand_for(opcode, random), t));
+        void'(issue(k, OP_READ, other, 3'(k), 0, t + 1));
+      end
+      wait_answered("same cycle");
+    end
+  endtask
+
+  // Pending lines, full queues and tables, waits for a way, and replays to one port (R3, R4)
+  task automatic run_pending();
+    bit [27:0] x, y, h, other, busy;
+    bit [27:0] set_lines [3];
+    bit [27:0] lines [4];
+    int taken_before;
+    longint t;
+    int writebacks_before;
+    watchdog_cycles = 20000;
+
+    // Back-to-back misses to one line from one port, then from four ports in one cycle
+    x = fresh(1, 4);
+    t = soon(2);
+    void'(issue(0, OP_ADD, x, 0, 5, t, 0));
+    void'(issue(0, OP_ADD, x, 0, 7, t + 1, 0));
+    void'(issue(0, OP_READ, x, 0, 0, t + 2, 0));
+    void'(issue(0, OP_METER, x, 1, meter_operand(1, 5000, 64), t + 3, 0));
+    wait_answered("back-to-back misses");
+    y = fresh(2, 5);
+    t = soon(2);
+    for (int p = 0; p < 4; p++) void'(issue(p, OP_ADD, y, 3'(p % 2), 54'(p + 1), t, 0));
+    wait_answered("four misses in one cycle");
+    if (board.fill_requested[x].size() != 1 || board.fill_requested[y].size() != 1)
+      board.fail($sformatf("pending: %0d and %0d fill requests for lines missed back to back, expected one each",
+                           board.fill_requested[x].size(), board.fill_requested[y].size()));
+    $display("pending: back-to-back misses done at cycle %0d", cycle);
+
+    // One hot line fills its queue while its fill is held back
+    h = fresh(3, 6);
+    other = fresh(0, 7);
+    load_line(other, 1);
+    controller.hold(h);
+    t = soon(2);
+    for (int i = 0; i < 32; i++) void'(issue(0, OP_ADD, h, 3'(i % 2), 54'(i + 1), t + i, i < 4 ? 0 : -1));
+    for (int i = 0; i < 60; i++) void'(issue(1, OP_ADD, other, 1, 54'(i), t + i, 1, HIT_LATENCY));
+    wait_cycles(120);
+    taken_before = int'(drivers[0].taken_count);
+    if (!ready_low_seen[0])
+      board.fail("pending: cmd0_ready never fell while 32 commands waited on one held line");
+    controller.release_line(h);
+    wait_answered("hot line");
+    $display("pending: hot line held, ready of port 0 fell, released at cycle %0d", cycle);
+
+    // Three misses to one set: the third waits for a way, and other sets go on
+    for (int i = 0; i < 3; i++) set_lines[i] = fresh(1, 9);
+    busy = fresh(1, 10);
+    load_line(busy, 3);
+    controller.hold(set_lines[0]);
+    controller.hold(set_lines[1]);
+    t = soon(2);
+    for (int i = 0; i < 3; i++) begin
+      void'(issue(i, OP_ADD, set_lines[i], 0, 54'(i + 1), t + i, 0));
+      void'(issue(i, OP_BYTE_ADD, set_lines[i], 1, 54'(i + 9), t + i + 3, 0));
+    end
+    for (int i = 0; i < 40; i++) void'(issue(3, OP_READ, busy, 3'(i), 0, t + 10 + i, 1, HIT_LATENCY));
+    wait_cycles(150);
+    if (controller.requested(set_lines[2]) || board.fill_requested.exists(set_lines[2]))
+      board.fail("pending: third miss to a set requested its line while both ways were pending");
+    controller.release_line(set_lines[0]);
+    wait_cycles(150);
+    if (!board.fill_requested.exists(set_lines[2]))
+      board.fail("pending: third miss to a set did not request its line after a way was freed");
+    controller.release_all();
+    wait_answered("three misses to one set");
+
+    // The same with two dirty lines in the set: the least recently used goes first
+    for (int i = 0; i < 2; i++) begin
+      lines[i] = fresh(2, 11);
+      void'(issue(0, OP_ADD, lines[i], 2, 54'(100 + i), 0, 0));
+      wait_answered("dirty lines");
+    end
+    void'(issue(1, OP_READ, lines[0], 2, 0, 0, 1));
+    void'(issue(1, OP_READ, lines[1], 2, 0, soon(3), 1));
+    wait_answered("dirty lines");
+    writebacks_before = controller.writeback_lines.size();
+    for (int i = 0; i < 3; i++) set_lines[i] = fresh(2, 11);
+    controller.hold(set_lines[0]);
+    controller.hold(set_lines[1]);
+    t = soon(2);
+    for (int i = 0; i < 3; i++) void'(issue(i, OP_WRITE, set_lines[i], 3, write_operand(8'hFF, 32'(i)), t + i, 0));
+    wait_cycles(100);
+    if (controller.writeback_lines.size() != writebacks_before + 2
+        || controller.writeback_lines[writebacks_before] != lines[0]
+        || controller.writeback_lines[writebacks_before + 1] != lines[1])
+      board.fail("pending: two misses to a set of two dirty lines did not write back the older line, then the newer");
+    controller.release_all();
+    wait_answered("dirty set");
+
+    // A full pending-miss table: ten misses in one bank, other banks go on
+    controller.hold_all = 1;
+    busy = fresh(3, 20);
+    controller.hold_all = 0;
+    load_line(busy, 1);
+    controller.hold_all = 1;
+    t = soon(2);
+    for (int i = 0; i < 10; i++) void'(issue(0, OP_ADD, fresh(2, 12 + i), 0, 54'(i), t + i, 0));
+    for (int i = 0; i < 40; i++) void'(issue(1, OP_READ, busy, 3'(i), 0, t + i, 1, HIT_LATENCY));
+    wait_cycles(100);
+    begin
+      int bank_two = 0;
+      foreach (controller.jobs[i]) if (controller.jobs[i].id[4:3] == 2) bank_two++;
+      if (bank_two != 8)
+        board.fail($sformatf("pending: %0d fill requests outstanding from bank 2 with ten misses held, expected 8", bank_two));
+    end
+    controller.release_all();
+    wait_answered("full table");
+    $display("pending: full pending-miss table done at cycle %0d", cycle);
+
+    // Replays from four banks to one port, for every port
+    for (int port = 0; port < 4; port++) begin
+      controller.hold_all = 1;
+      for (int b = 0; b < 4; b++) lines[b] = fresh(b, 25 + port);
+      t = soon(2);
+      for (int i = 0; i < 32; i++) void'(issue(port, OP_ADD, lines[i % 4], 3'(i / 4), 54'(i + 1), t + i, i < 16 ? 0 : -1));
+      for (int p = 0; p < 4; p++)
+        if (p != port)
+          for (int i = 0; i < 40; i++) void'(issue(p, OP_READ, busy, 3'(i), 0, t + 20 + i));
+      wait_cycles(60);
+      controller.release_all();
+      wait_answered("replays to one port");
+    end
+    $display("pending: replays from four banks to each port done at cycle %0d", cycle);
+  endtask
+
+  // Configuration registers, errors and statistics
+  task automatic run_config();
+    bit [27:0] any = fresh(0, 3);
+    bit [27:0] lines [4][3];
+    bit [7:0] unknown [$] = '{8'h03, 8'h0F, 8'h21, 8'h24, 8'h80, 8'hFF};
+    longint t;
+    watchdog_cycles = 12000;
+
+    // Registers, one command a cycle at the hit latency
+    t = soon(2);
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(0, REG_ID, 0), t, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 1, config_operand(1, REG_SCRATCH, 32'h1234_5678), t + 1, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 2, config_operand(0, REG_SCRATCH, 0), t + 2, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 3, config_operand(1, REG_ID, 32'hFFFF_FFFF), t + 3, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 4, config_operand(0, REG_ID, 0), t + 4, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 5, config_operand(0, REG_CONTROL, 0), t + 5, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 6, config_operand(1, REG_CONTROL, 32'hFFFF_FFFE), t + 6, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 7, config_operand(1, REG_CONTROL, 32'hFFFF_FFFF), t + 7, -1, HIT_LATENCY));
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(0, REG_CONTROL, 0), t + 8, -1, HIT_LATENCY));
+    foreach (unknown[i]) begin
+      void'(issue(0, OP_CONFIG, fresh(i % 4, 3), 0, config_operand(0, unknown[i], 0), t + 9 + 2 * i, -1, HIT_LATENCY));
+      void'(issue(0, OP_CONFIG, any, 0, config_operand(1, unknown[i], 32'hA5A5_0000 + i), t + 10 + 2 * i, -1, HIT_LATENCY));
+    end
+    wait_answered("registers");
+
+    // Configuration on ports 1 to 3 and unknown opcodes on every port are errors that change nothing
+    t = soon(2);
+    for (int p = 1; p < 4; p++)
+      void'(issue(p, OP_CONFIG, fresh(p, 3), 0, config_operand(1, REG_SCRATCH, 32'hDEAD_0000 + p), t + p, -1, HIT_LATENCY));
+    for (int p = 0; p < 4; p++) begin
+      void'(issue(p, 3'd6, fresh(p, 4), 3'(p), 54'h3F_FFFF_FFFF_FFFF, t + 5 + p, -1, HIT_LATENCY));
+      void'(issue(p, 3'd7, any, 3'(p), 54'h1, t + 10 + p, -1, HIT_LATENCY));
+    end
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(0, REG_SCRATCH, 0), t + 20, -1, HIT_LATENCY));
+    wait_answered("errors");
+    if (board.registers.scratch != 32'h1234_5678) board.fail("config: bench lost the scratch value");
+    void'(issue(0, OP_READ, any, 0, 0, soon(), 0));
+    wait_answered("error line untouched");
+
+    // Clear the counters, then traffic with misses, hits, evictions and errors
+    wait_quiet("before statistics");
+    t = soon(2);
+    for (int a = REG_HITS; a <= REG_ERRORS; a++)
+      void'(issue(0, OP_CONFIG, any, 0, config_operand(1, 8'(a), 0), t + a - REG_HITS));
+    wait_quiet("clear counters");
+    statistics_traffic(lines);
+    read_counters("statistics after traffic");
+
+    // Counting off: traffic leaves the counters alone
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(1, REG_CONTROL, 0)));
+    wait_quiet("counting off");
+    statistics_traffic(lines);
+    read_counters("statistics while counting is off");
+
+    // Counting on again, a counter loaded near its end wraps
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(1, REG_CONTROL, 1)));
+    void'(issue(0, OP_CONFIG, any, 0, config_operand(1, REG_HITS + 8'(bank_of(lines[0][2])), 32'hFFFF_FFFF)));
+    wait_quiet("counter load");
+    void'(issue(1, OP_READ, lines[0][2], 0, 0, 0, 1));
+    void'(issue(1, OP_READ, lines[0][2], 1, 0, 0, 1));
+    wait_quiet("counter wrap");
+    read_counters("statistics after a wrap");
+    if (board.registers.hits[bank_of(lines[0][2])] != 1) board.fail("config: bench expected the hit counter to wrap to 1");
+  endtask
+
+  // Misses, hits, dirty evictions and errors in every bank
+  task automatic statistics_traffic(ref bit [27:0] lines [4][3]);
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 3; i++) lines[b][i] = fresh(b, 30);
+    for (int b = 0; b < 4; b++) begin
+      void'(issue(b, OP_ADD, lines[b][0], 0, 1, 0, 0));
+      void'(issue(b, OP_ADD, lines[b][1], 0, 2, 0, 0));
+    end
+    wait_quiet("statistics fills");
+    for (int b = 0; b < 4; b++) begin
+      void'(issue(b, OP_READ, lines[b][0], 1, 0, 0, 1));
+      void'(issue(b, OP_READ, lines[b][1], 1, 0, 0, 1));
+      void'(issue(b, OP_READ, lines[b][1], 2, 0, 0, 1));
+    end
+    wait_quiet("statistics hits");
+    for (int b = 0; b < 4; b++) void'(issue(b, OP_ADD, lines[b][2], 0, 3, 0, 0));
+    for (int p = 0; p < 4; p++) void'(issue(p, 3'd7, lines[p][0], 0, 0));
+    wait_quiet("statistics evictions");
+  endtask
+
+  task automatic read_counters(string what);
+    longint t = soon(2);
+    for (int a = REG_HITS; a <= REG_ERRORS; a++)
+      void'(issue(0, OP_CONFIG, fresh(0, 3), 0, config_operand(0, 8'(a), 0), t + a - REG_HITS));
+    wait_answered(what);
+    $display("config: %s: hits %0d %0d %0d %0d, misses %0d %0d %0d %0d, fills %0d %0d %0d %0d, writebacks %0d %0d %0d %0d, errors %0d",
+             what, board.registers.hits[0], board.registers.hits[1], board.registers.hits[2], board.registers.hits[3],
+             board.registers.misses[0], board.registers.misses[1], board.registers.misses[2], board.registers.misses[3],
+             board.registers.fills[0], board.registers.fills[1], board.registers.fills[2], board.registers.fills[3],
+             board.registers.writebacks[0], board.registers.writebacks[1], board.registers.writebacks[2],
+             board.registers.writebacks[3], board.registers.errors);
+  endtask
+  // Resets in mid-traffic, between writeback beats, after a fill request and between fill beats (R5)
+  task automatic run_reset();
+    bit [27:0] d0, d1, x, f, g;
+    bit [511:0] previous;
+    command_item first [4];
+    int waited;
+    watchdog_cycles = 20000;
+    traffic = new(TRAFFIC_RANDOM, 64'(seed) * 6007 + 13);
+    traffic.offer_percent = 80;
+    traffic.repeat_percent = 30;
+    for (int b = 0; b < 4; b++)
+      for (int l = 0; l < 6; l++) traffic.pool.push_back(fresh(b, 8 + 6 * (l % 2)));
+    controller.ready_percent = 70;
+    controller.latency_min = 4;
+    controller.latency_max = 60;
+    for (int p = 0; p < 4; p++) drivers[p].traffic = traffic;
+
+    // Reset in mid-traffic, twice, with traffic offered through the reset
+    for (int round = 0; round < 2; round++) begin
+      traffic.enabled = 1;
+      wait_cycles(400 + 37 * round);
+      $display("reset: reset in mid-traffic at cycle %0d with %0d commands in flight and %0d fills owed",
+               cycle, board.outstanding, controller.jobs.size());
+      reset_block(3 + 2 * round);
+    end
+    wait_cycles(300);
+    traffic.enabled = 0;
+    wait_quiet("traffic after reset");
+    for (int p = 0; p < 4; p++) drivers[p].traffic = null;
+
+    // Commands offered through the reset and from the first cycle after it
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) first[p] = issue(p, OP_ADD, fresh(p, 2), 0, 54'(p + 1), 0, 0);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    wait_answered("first cycle after reset");
+    for (int p = 0; p < 4; p++)
+      if (first[p].taken < release_edge || first[p].taken > release_edge + 4)
+        board.fail($sformatf("reset: command offered from the first cycle taken at cycle %0d, release at %0d",
+                             first[p].taken, release_edge));
+    $display("reset: commands offered in reset taken at cycle %0d, release at %0d", first[0].taken, release_edge);
+
+    // Reset between the beats of a writeback
+    d0 = fresh(1, 13);
+    d1 = fresh(1, 13);
+    void'(issue(0, OP_ADD, d0, 0, 11, 0, 0));
+    wait_answered("dirty line");
+    void'(issue(0, OP_ADD, d1, 0, 12, 0, 0));
+    wait_answered("dirty line");
+    void'(issue(0, OP_READ, d1, 0, 0, 0, 1));
+    wait_quiet("dirty lines");
+    previous = memory.read_line(d0);
+    controller.stall_after_first_beat = 1;
+    x = fresh(1, 13);
+    void'(issue(0, OP_READ, x, 0, 0, 0, 0));
+    waited = 0;
+    while (!controller.half && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!controller.half) board.fail("reset: no writeback began for the reset between its beats");
+    wait_cycles(3);
+    $display("reset: reset between writeback beats of line %07h at cycle %0d", d0, cycle);
+    reset_block(3);
+    controller.stall_after_first_beat = 0;
+    if (memory.read_line(d0) != previous) board.fail("reset: a half-sent writeback changed the controller's memory");
+    void'(issue(2, OP_READ, d0, 0, 0, 0, 0));
+    void'(issue(2, OP_READ, x, 0, 0, 0, 0));
+    wait_quiet("after writeback reset");
+
+    // Reset right after a fill request, then a new miss that may take the same ID
+    f = fresh(2, 17);
+    controller.latency_min = 30;
+    controller.latency_max = 40;
+    void'(issue(1, OP_ADD, f, 0, 21, 0, 0));
+    waited = 0;
+    while (!controller.requested(f) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("reset: reset right after the fill request of line %07h at cycle %0d", f, cycle);
+    reset_block(3);
+    g = fresh(2, 17);
+    void'(issue(1, OP_ADD, g, 0, 22, 0, 0));
+    void'(issue(1, OP_READ, f, 0, 0, 0, 0));
+    wait_quiet("after fill request reset");
+
+    // Reset while replays from four banks queue at one port, for every port
+    for (int port = 0; port < 4; port++) begin
+      bit [27:0] queued [4];
+      longint t;
+      controller.latency_min = 20;
+      controller.latency_max = 30;
+      controller.hold_all = 1;
+      for (int b = 0; b < 4; b++) queued[b] = fresh(b, 21 + port);
+      t = soon(2);
+      for (int i = 0; i < 32; i++) void'(issue(port, OP_ADD, queued[i % 4], 3'(i / 4), 54'(i + 1), t + i));
+      wait_cycles(70);
+      controller.release_all();
+      wait_cycles(10 + 3 * port);
+      $display("reset: reset with replays queued at port %0d, %0d commands in flight, at cycle %0d",
+               port, board.outstanding, cycle);
+      reset_block(3);
+      for (int p = 0; p < 4; p++) drivers[p].flush();
+      wait_cycles(30);
+      for (int b = 0; b < 4; b++) void'(issue(port, OP_READ, queued[b], 0, 0, 0, 0));
+      wait_quiet("after a reset with queued replays");
+    end
+
+    // Reset sampled with the first beat of a fill
+    controller.latency_min = 5;
+    controller.latency_max = 5;
+    f = fresh(3, 19);
+    void'(issue(3, OP_ADD, f, 1, 31, 0, 0));
+    waited = 0;
+    while (!(controller.active != null && !controller.second_beat && mem_fill_ready === 1'b1) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    $display("reset: reset with the first beat of a fill at cycle %0d", cycle);
+    @(negedge clk);
+    void'(issue(3, OP_READ, f, 1, 0, 0, 0));
+    wait_quiet("after fill beat reset");
+    if (controller.discarded_halves == 0) board.fail("reset: no half-received writeback was discarded");
+    if (controller.discarded_fills == 0) board.fail("reset: no outstanding fill was discarded");
+  endtask
+
+  // Cases of the plan review (R2) and of the protocol models
+  task automatic run_review();
+    bit [27:0] z, a, p, x, q, lines [$];
+    longint t;
+    watchdog_cycles = 30000;
+    controller.latency_min = 20;
+    controller.latency_max = 30;
+
+    // Clean victim evicted by a miss while an add to it follows one to three cycles later
+    for (int distance = 1; distance <= 3; distance++) begin
+      z = fresh(3, 20 + distance);
+      a = fresh(3, 20 + distance);
+      x = fresh(3, 20 + distance);
+      lines.push_back(z);
+      lines.push_back(a);
+      lines.push_back(x);
+      load_line(z);
+      load_line(a);
+      void'(issue(0, OP_READ, a, 1, 0, 0, 1));
+      wait_answered("victim setup");
+      t = soon(2);
+      void'(issue(0, OP_READ, x, 0, 0, t, 0));
+      void'(issue(1, OP_ADD, z, 0, 54'h55, t + distance, 0));
+      wait_quiet("clean victim then add");
+      if (writebacks_of(z) != 0) board.fail("review: a clean victim was written back");
+    end
+    $display("review: clean victim with an add behind the miss done at cycle %0d", cycle);
+
+    // Add to a clean line whose set's other way is pending, then a miss that must evict it
+    for (int distance = 1; distance <= 3; distance++) begin
+      z = fresh(2, 24 + distance);
+      p = fresh(2, 24 + distance);
+      x = fresh(2, 24 + distance);
+      lines.push_back(z);
+      lines.push_back(p);
+      lines.push_back(x);
+      load_line(z);
+      void'(issue(0, OP_READ, z, 1, 0, 0, 1));
+      wait_answered("pending way setup");
+      controller.hold(p);
+      void'(issue(2, OP_READ, p, 0, 0, 0, 0));
+      wait_cycles(20);
+      t = soon(2);
+      void'(issue(0, OP_ADD, z, 3, 54'h77 + distance, t, 1, HIT_LATENCY));
+      void'(issue(1, OP_READ, x, 0, 0, t + distance, 0));
+      wait_cycles(80);
+      if (writebacks_of(z) != 1)
+        board.fail($sformatf("review: victim with an add in flight at distance %0d written back %0d times, expected once",
+                             distance, writebacks_of(z)));
+      controller.release_all();
+      wait_quiet("add in flight to the victim");
+    end
+    $display("review: add in flight to a victim done at cycle %0d", cycle);
+
+    // A miss within a few cycles of a replay that set the line dirty
+    for (int offset = 0; offset < 12; offset++) begin
+      int bank = offset % 4;
+      int set = 16 + offset / 4;
+      longint released;
+      q = fresh(bank, set);
+      p = fresh(bank, set);
+      x = fresh(bank, set);
+      lines.push_back(q);
+      lines.push_back(p);
+      lines.push_back(x);
+      controller.hold(q);
+      controller.hold(p);
+      t = soon(2);
+      void'(issue(0, OP_ADD, q, 0, 54'(1000 + offset), t, 0));
+      void'(issue(0, OP_BYTE_ADD, q, 0, 54'(offset), t + 1, 0));
+      void'(issue(1, OP_READ, p, 0, 0, t + 1, 0));
+      wait_cycles(60);
+      controller.release_line(q);
+      released = cycle;
+      void'(issue(2, OP_ADD, x, 0, 54'(7), released + 2 + offset, 0));
+      wait_cycles(80);
+      if (writebacks_of(q) != 1)
+        board.fail($sformatf("review: line dirtied by its replay written back %0d times for a miss %0d cycles after its fill",
+                             writebacks_of(q), offset));
+      controller.release_all();
+      wait_quiet("miss after replay");
+    end
+    $display("review: misses after replays done at cycle %0d", cycle);
+
+    // A command to a line just evicted, and one to the other way, around the fill that took
+    // the evicted line's way: T must see the tag written in the last two cycles.
+    for (int victim_way = 0; victim_way < 2; victim_way++)
+      for (int step = 0; step < 20; step++) begin
+        int bank = step % 4;
+        int offset = step / 4 + 3;
+        int set = 4 + step % 8 + 8 * victim_way;
+        bit [27:0] first_line, second_line, victim, kept, incoming;
+        longint start;
+        first_line = fresh(bank, set);
+        second_line = fresh(bank, set);
+        incoming = fresh(bank, set);
+        victim = victim_way == 0 ? first_line : second_line;
+        kept = victim_way == 0 ? second_line : first_line;
+        lines.push_back(first_line);
+        lines.push_back(second_line);
+        lines.push_back(incoming);
+        load_line(first_line);
+        load_line(second_line);
+        void'(issue(0, OP_READ, kept, 1, 0, 0, 1));
+        wait_answered("bypass setup");
+        controller.hold(incoming);
+        void'(issue(1, OP_ADD, incoming, 0, 54'(offset + 100), 0, 0));
+        wait_cycles(controller.latency_max + 12);
+        start = cycle;
+        void'(issue(3, OP_READ, kept, 0, 0, start + 12 + offset, 1));
+        void'(issue(2, OP_READ, victim, 0, 0, start + 13 + offset, 0));
+        wait_until(start + 10);
+        controller.release_line(incoming);
+        wait_quiet("tag bypass");
+        if (board.fill_completed[incoming][0] != start + 13)
+          board.fail($sformatf("review: stimulus: held fill completed at cycle %0d, planned for %0d",
+                               board.fill_completed[incoming][0], start + 13));
+      end
+    $display("review: commands around the fill that replaced their set's line done at cycle %0d", cycle);
+
+    // Read every line back through a fill
+    foreach (lines[i]) begin
+      void'(issue(i % 4, OP_READ, lines[i], 0, 0));
+      void'(issue(i % 4, OP_READ, lines[i], 3, 0));
+    end
+    wait_quiet("read back");
+  endtask
+
+  // Cases of the protocol models' counterexamples
+  task automatic run_model();
+    int counts [$] = '{2, 3, 5, 9, 17};
+    bit [27:0] line, p, q, r, f, g;
+    command_item items [$];
+    longint t, start, fill_cycle;
+    int requests_before, waited;
+    int victims = 0;
+    watchdog_cycles = 20000;
+    controller.latency_min = 20;
+    controller.latency_max = 30;
+
+    // Back-to-back commands to a line that is not yet pending, with its fill held back
+    foreach (counts[c]) begin
+      line = fresh(c % 4, 5);
+      controller.hold(line);
+      items.delete();
+      t = soon(2);
+      for (int i = 0; i < counts[c]; i++)
+        items.push_back(issue(0, i % 3 == 2 ? OP_BYTE_ADD : OP_ADD, line, 3'(i % 2), 54'(i + 1), t + i, i < 4 ? 0 : -1));
+      wait_cycles(60 + counts[c]);
+      controller.release_line(line);
+      wait_answered("back-to-back commands to a missing line");
+      fill_cycle = board.fill_completed[line][0];
+      foreach (items[i])
+        if (board.commands[items[i].id].answered_at <= fill_cycle)
+          board.fail($sformatf("model: command %0d of %0d to a held line answered at cycle %0d, before its fill at %0d",
+                               i + 1, counts[c], board.commands[items[i].id].answered_at, fill_cycle));
+    end
+    $display("model: back-to-back commands to missing lines done at cycle %0d", cycle);
+
+    // The last replay of a line against a new miss that picks its way as the victim. The held
+    // fill is due when released, so its second beat is taken three cycles after the release.
+    for (int offset = -10; offset <= 4; offset++) begin
+      int bank = (offset + 10) % 4;
+      int set = 8 + (offset + 10) / 4;
+      p = fresh(bank, set);
+      q = fresh(bank, set);
+      r = fresh(bank, set);
+      load_line(p);
+      controller.hold(q);
+      void'(issue(1, OP_ADD, q, 2, 54'(500 + offset), 0, 0));
+      wait_cycles(12);
+      void'(issue(2, OP_READ, p, 2, 0, 0, 1));
+      wait_cycles(controller.latency_max + 12);
+      start = cycle;
+      void'(issue(3, OP_ADD, r, 2, 54'(7), start + 13 + offset, 0));
+      wait_until(start + 10);
+      controller.release_line(q);
+      wait_quiet("last replay against a new victim");
+      if (board.fill_completed[q][0] != start + 13)
+        board.fail($sformatf("model: stimulus: held fill completed at cycle %0d, planned for %0d",
+                             board.fill_completed[q][0], start + 13));
+      if (writebacks_of(q) != 0) victims++;
+      void'(issue(0, OP_READ, q, 2, 0));
+      void'(issue(0, OP_READ, p, 2, 0));
+      void'(issue(0, OP_READ, r, 2, 0));
+      wait_quiet("read back after the last replay");
+    end
+    $display("model: new miss taken 10 cycles before to 4 after a fill, the filled line was the victim %0d times", victims);
+
+    // A reset while a fill request is held by mem_req_ready, then a miss that may reuse its ID
+    f = fresh(2, 14);
+    g = fresh(2, 14);
+    controller.stalled = 1;
+    void'(issue(1, OP_ADD, f, 0, 54'(33), 0, 0));
+    waited = 0;
+    while (mem_req_valid !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mem_req_valid !== 1'b1) board.fail("model: no fill request held before the reset");
+    wait_cycles(3);
+    $display("model: reset with the fill request of line %07h held at cycle %0d", f, cycle);
+    reset_block(3);
+    requests_before = controller.request_lines.size();
+    void'(issue(1, OP_ADD, g, 0, 54'(44), 0, 0));
+    wait_quiet("miss after a held request");
+    if (controller.request_lines.size() <= requests_before || controller.request_lines[requests_before] != g)
+      board.fail("model: the first fill request after the reset is not the new miss");
+    if (board.fill_requested.exists(f)) board.fail("model: the fill request held over the reset left after it");
+    void'(issue(1, OP_READ, f, 0, 0, 0, 0));
+    wait_quiet("line of the held request");
+  endtask
+
+  initial begin
+    bit [63:0] base_seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("reference=%s", trace_file));
+    base_seed = 64'(seed) * 64'h1_0000 + 64'(test_name.len());
+    foreach (test_name[i]) base_seed = base_seed * 31 + 64'(test_name[i]);
+    watchdog_cycles = 40000;
+
+    memory = new();
+    board = new(memory);
+    controller = new(board, memory, base_seed + 1);
+    for (int p = 0; p < 4; p++) begin
+      drivers[p] = new(p, board, base_seed + 10 + p);
+      cmd_valid[p] = 1'b0;
+      cmd_data[p] = 96'd0;
+      ready_low_seen[p] = 0;
+      stalled_cycles[p] = 0;
+    end
+    $display("bench: run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    // First reset
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(6);
+
+    case (test_name)
+      "workload": run_workload();
+      "hashed":   run_hashed();
+      "random":   run_random();
+      "forward":  run_forward();
+      "pending":  run_pending();
+      "config":   run_config();
+      "reset":    run_reset();
+      "review":   run_review();
+      "model":    run_model();
+      default:    board.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet("end of run");
+    board.drained_checks();
+    begin
+      int count, worst, late;
+      board.hit_latency(0, cycle, count, worst, late);
+      $display("bench: %0d uncontended hits, longest %0d cycles", count, worst);
+    end
+    wait_cycles(40);
+    if (trace_check && trace_index != reference_cycle.size())
+      board.fail($sformatf("workload: %0d responses, the reference trace has %0d", trace_index, reference_cycle.size()));
+    finish_run("");
+  end
+
+endmodule
