@@ -1,7 +1,7 @@
 // Menton-FSC flow-state cache
 
 module menton_fsc #(
-    parameter UQ_DEPTH = 8
+    parameter UQ_DEPTH = 4
 ) (
     input  wire         cmd0_valid,
     input  wire [95:0]  cmd0_data,
