@@ -69,7 +69,22 @@ $(LAYOUT_REPORTS)/ci.done: $(LAYOUT_DIR)/4_2_stitch.odb $(LAYOUT_SDC) flow/check
 	touch $@
 
 # Bad inputs on which each layout check must fail
-layout-check-tests: $(LAYOUT_DIR)/4_3_dplace.odb
-	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/floorplan_bad.tcl,$(LAYOUT_LOGS)/test_floorplan_bad.log)
-	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/flow_checks_bad.tcl,$(LAYOUT_LOGS)/test_flow_checks_bad.log)
-	LAYOUT_STAGE=4_3_dplace $(call layout_run,tests/cases/loop_slack_bad.tcl,$(LAYOUT_LOGS)/test_loop_slack_bad.log)
+CHECK_STAGE ?= 4_3_dplace
+layout-check-tests: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	LAYOUT_STAGE=$(CHECK_STAGE) $(call layout_run,tests/cases/floorplan_bad.tcl,$(LAYOUT_LOGS)/test_floorplan_bad.log)
+	LAYOUT_STAGE=$(CHECK_STAGE) $(call layout_run,tests/cases/flow_checks_bad.tcl,$(LAYOUT_LOGS)/test_flow_checks_bad.log)
+	LAYOUT_STAGE=$(CHECK_STAGE) $(call layout_run,tests/cases/loop_slack_bad.tcl,$(LAYOUT_LOGS)/test_loop_slack_bad.log)
+
+# Checks of one landing, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Committed pictures of a run, reduced from the layout reports: make run-pictures RUN=p01 STAGE=4_3_dplace
+RUN ?= p01
+STAGE ?= 4_3_dplace
+.PHONY: run-pictures
+run-pictures:
+	mkdir -p runs/pictures
+	convert $(LAYOUT_REPORTS)/$(STAGE).layout.png -resize 800x -colors 64 runs/pictures/$(RUN)_placement.png
+	convert $(LAYOUT_REPORTS)/$(STAGE).density.png -resize 800x runs/pictures/$(RUN)_density.png

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner
+unless marked. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Forwarding loop (ps)
+     - Pending-miss loop (ps)
+   * - `S01 <s01_first_synthesis.rst>`_
+     - 5c7c4d1
+     - synthesis, ``UQ_DEPTH`` 4 to 16
+     - 85,964 to 127,531
+     - +17 (estimate, depth 8)
+     -
+     -
+     -
+     -
+     - 23,277 (depth 8)
+     -
+     -
+   * - `E01 <e01_saturating_trial.rst>`_
+     - 5c7c4d1
+     - synthesis of the saturating ALU
+     - +73 an ALU
+     - +71 into ``fwd_word_q``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `P01 <p01_first_placement.rst>`_
+     - e4af3f3
+     - detailed placement
+     - 94,227
+     - +60.7
+     - 0
+     - not run
+     - 0 (trial)
+     -
+     - 43,171 (core)
+     - +60.7
+     - +166.9
+
+``signoff.csv`` beside this file is written by the sign-off command's
+``--record`` option.
