@@ -36,12 +36,14 @@ verdict() {
 mkdir -p build/ci
 
 step function verdict build/ci/function.log \
-    signoff run signoff/menton_fsc.toml --only lock,design,bench,mutants --out build/ci/function
+    signoff run signoff/menton_fsc.toml --only lock,design,bench,mutants --out build/ci/function -j 8
 step flow make ci-flow
 step equivalence make eqcheck EQCHECK_NETLIST=build/layout/4_2_stitch.v EQCHECK_DIR=build/ci/eqcheck
 step early verdict build/ci/early.log \
-    signoff run signoff/menton_fsc.toml --early build/layout/4_2_stitch.def --out build/ci/early
+    signoff run signoff/menton_fsc.toml --early build/layout/4_2_stitch.def --out build/ci/early -j 8
 step trace python3 scripts/trace_match.py
+step scan-flush make scan-flush SCAN_FLUSH_NETLIST=build/layout/4_2_stitch.v
+step netlist-reset make netlist-reset
 step layout-checks-fail-on-bad-inputs make layout-check-tests CHECK_STAGE=4_2_stitch
 
 echo "ci: failed steps: ${failures[*]:-none}"
