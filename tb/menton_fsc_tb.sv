@@ -384,6 +384,10 @@ module menton_fsc_tb;
     return count;
   endfunction
 
+  // Hits that keep a port busy, and the longest wait of a replay behind them
+  localparam int STREAM_LENGTH = 160;
+  localparam int REPLAY_WAIT_LIMIT = 48;
+
   // Runs
   // Sustained workload: four commands a cycle over four banks, three updates a packet
   task automatic run_workload();
@@ -701,7 +705,7 @@ module menton_fsc_tb;
     int taken_before;
     longint t;
     int writebacks_before;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
 
     // Back-to-back misses to one line from one port, then from four ports in one cycle
     x = fresh(1, 4);
@@ -815,6 +819,126 @@ module menton_fsc_tb;
       wait_answered("replays to one port");
     end
     $display("pending: replays from four banks to each port done at cycle %0d", cycle);
+
+    // A miss whose least recently used way a pending fill holds takes the other way. The
+    // block is reset first so that every set starts empty and the first line loaded into a
+    // set takes the same way each time: keeping the first or the second line leaves the
+    // pending fill in way 1 or way 0. Other misses held in other sets put the pending line
+    // at each position of the table.
+    wait_quiet("before the held ways");
+    begin
+      int count, worst, late;
+      board.hit_latency(0, cycle, count, worst, late);
+      $display("pending: %0d uncontended hits before the reset, longest %0d cycles", count, worst);
+    end
+    reset_block(3);
+    controller.latency_min = 8;
+    controller.latency_max = 12;
+    for (int b = 0; b < 4; b++)
+      for (int kept_first = 0; kept_first < 2; kept_first++)
+        for (int others = 0; others < 8; others++) begin
+          bit [27:0] first_line, second_line, kept, dropped, pending_line, incoming;
+          bit [27:0] other_lines [7];
+          int set = 8 * kept_first + others;
+          first_line = fresh(b, set);
+          second_line = fresh(b, set);
+          pending_line = fresh(b, set);
+          incoming = fresh(b, set);
+          kept = kept_first ? first_line : second_line;
+          dropped = kept_first ? second_line : first_line;
+          void'(issue(0, OP_READ, first_line, 0, 0, 0, 0));
+          void'(issue(0, OP_READ, second_line, 0, 0, 0, 0));
+          wait_answered("held way lines");
+          void'(issue(1, OP_READ, kept, 1, 0, 0, 1));
+          wait_answered("held way order");
+
+          // Hold other misses, then the miss that takes the least recently used way
+          for (int i = 0; i < others; i++) begin
+            other_lines[i] = fresh(b, 16 + i);
+            controller.hold(other_lines[i]);
+          end
+          t = soon(2);
+          for (int i = 0; i < others; i++) void'(issue(1, OP_READ, other_lines[i], 0, 0, t + i, 0));
+          wait_cycles(others + 20);
+          controller.hold(pending_line);
+          void'(issue(2, OP_ADD, pending_line, 0, 54'(300 + b), 0, 0));
+          wait_cycles(20);
+
+          // Free one entry of a full table so that the bank admits commands again
+          if (others == 7) begin
+            controller.release_line(other_lines[0]);
+            wait_cycles(40);
+          end
+
+          // Make the pending way least recently used, then miss in the set
+          void'(issue(3, OP_ADD, kept, 2, 54'(400 + b), 0, 1, HIT_LATENCY));
+          wait_cycles(20);
+          void'(issue(0, OP_ADD, incoming, 3, 54'(500 + b), 0, 0));
+          wait_cycles(50);
+          if (writebacks_of(kept) != 1 || writebacks_of(dropped) != 0 || !board.fill_requested.exists(incoming))
+            board.fail($sformatf("pending: bank %0d, %0d other misses, miss with its LRU way held: %0d writebacks of the kept line (expected 1), %0d of the clean line (expected 0), fill request %0s",
+                                 b, others, writebacks_of(kept), writebacks_of(dropped),
+                                 board.fill_requested.exists(incoming) ? "sent" : "missing"));
+          controller.release_all();
+          wait_quiet("held way");
+
+          // Read back: the pending and the new line stay, the kept line was evicted
+          void'(issue(0, OP_READ, pending_line, 0, 0, 0, 1));
+          void'(issue(0, OP_READ, incoming, 3, 0, 0, 1));
+          void'(issue(0, OP_READ, kept, 2, 0, 0, 0));
+          wait_quiet("held way read back");
+        end
+    $display("pending: misses with the LRU way held, in every bank and table position, done at cycle %0d", cycle);
+
+    // Replays of three banks to a port that its own hits to the fourth bank keep busy. The
+    // merge must serve every bank in turn, so no replay may wait for the end of the stream.
+    begin
+      bit [27:0] hot [4];
+      int worst_wait = 0;
+      controller.latency_min = 20;
+      controller.latency_max = 30;
+      for (int b = 0; b < 4; b++) begin
+        hot[b] = fresh(b, 29);
+        load_line(hot[b]);
+      end
+      for (int port = 0; port < 4; port++)
+        for (int busy_bank = 0; busy_bank < 4; busy_bank++) begin
+          bit [27:0] queued [3];
+          command_item replayed [$];
+          longint stream_start;
+          for (int k = 0; k < 3; k++) begin
+            queued[k] = fresh(k < busy_bank ? k : k + 1, 30);
+            controller.hold(queued[k]);
+          end
+
+          // Queue four commands on a line of each other bank
+          t = soon(2);
+          for (int k = 0; k < 3; k++)
+            for (int i = 0; i < 4; i++)
+              replayed.push_back(issue(port, OP_ADD, queued[k], 3'(i % 2), 54'(16 * port + i + 1), t + 4 * k + i,
+                                       i == 0 ? 0 : -1));
+          wait_cycles(40);
+
+          // Stream hits to the busy bank and let the fills go early in the stream
+          stream_start = soon(2);
+          for (int i = 0; i < STREAM_LENGTH; i++)
+            void'(issue(port, OP_READ, hot[busy_bank], 3'(i), 0, stream_start + i, 1));
+          wait_until(stream_start + 20);
+          for (int k = 0; k < 3; k++) controller.release_line(queued[k]);
+          wait_answered("replays against a busy port");
+          foreach (replayed[i]) begin
+            command_record record = board.commands[replayed[i].id];
+            longint filled = board.fill_completed[record.command.line][0];
+            int waited = int'(record.answered_at - filled);
+            if (waited > worst_wait) worst_wait = waited;
+            if (waited > REPLAY_WAIT_LIMIT)
+              board.fail($sformatf("pending: replay answered %0d cycles after its fill while port %0d streamed hits to bank %0d: %s",
+                                   waited, port, busy_bank, record.describe()));
+          end
+        end
+      $display("pending: replays against a port kept busy by one bank done at cycle %0d, longest wait after a fill %0d cycles",
+               cycle, worst_wait);
+    end
   endtask
 
   // Configuration registers, errors and statistics
