@@ -501,7 +501,9 @@ Where requests meet
        and delays them.
    * - Responses meeting at one port
      - Served one a cycle, in an order that is free except that responses of
-       one line leave in command order. Responses are never dropped.
+       one line leave in command order. The banks are served round-robin, so
+       a waiting response is held back by at most seven responses of each
+       other bank. Responses are never dropped.
    * - Configuration against traffic
      - Takes effect at port 0's response stage. Statistics reads are exact
        only once traffic has drained.
