@@ -56,5 +56,18 @@ unless marked. Records of the runs are beside this file.
      - +60.7
      - +166.9
 
+   * - `P02 <p02_forward_loop_trials.rst>`_
+     - e4af3f3
+     - detailed placement, three RTL variants and three repair settings
+     - 85,942 to 88,609
+     - +44.4 to +144.6
+     - 0
+     - not run
+     -
+     -
+     -
+     - +49.6 to +160
+     - +180.8
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.
