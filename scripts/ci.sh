@@ -44,7 +44,7 @@ step early verdict build/ci/early.log \
 step trace python3 scripts/trace_match.py
 step scan-flush make scan-flush SCAN_FLUSH_NETLIST=build/layout/4_2_stitch.v
 step netlist-reset make netlist-reset
-step layout-checks-fail-on-bad-inputs make layout-check-tests CHECK_STAGE=4_2_stitch
+step layout-checks-fail-on-bad-inputs make layout-check-tests
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
