@@ -88,3 +88,51 @@ run-pictures:
 	mkdir -p runs/pictures
 	convert $(LAYOUT_REPORTS)/$(STAGE).layout.png -resize 800x -colors 64 runs/pictures/$(RUN)_placement.png
 	convert $(LAYOUT_REPORTS)/$(STAGE).density.png -resize 800x runs/pictures/$(RUN)_density.png
+
+# Clock tree, routing and the final views
+.PHONY: cts route gds final clock-report-test
+
+PYTHON_EXE ?= python3
+
+cts: $(LAYOUT_DIR)/5_2_cts.odb
+
+route: $(LAYOUT_DIR)/7_droute.odb
+
+gds: $(LAYOUT_DIR)/final.gds
+
+final: $(LAYOUT_DIR)/final.gds $(LAYOUT_REPORTS)/final.layout.png
+
+# Clock tree, with the SRAM clocks hung ahead of their registers, and repair at both corners
+$(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/4_3_dplace.odb $(LAYOUT_SDC) flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+	mkdir -p $(LAYOUT_REPORTS)
+	$(call layout_run,flow/cts.tcl,$(LAYOUT_LOGS)/5_cts.log)
+
+# Global route, which stops the flow on overflow or a setup miss beyond ROUTE_WNS_LIMIT
+$(LAYOUT_DIR)/6_groute.odb: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_SDC) flow/global_route.tcl scripts/clock_report.tcl \
+		scripts/loop_slack.tcl flow/congestion.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/global_route.tcl,$(LAYOUT_LOGS)/6_groute.log)
+	LAYOUT_STAGE=6_groute $(call layout_run,scripts/loop_slack.tcl,$(LAYOUT_LOGS)/6_loop_slack.log)
+	LAYOUT_STAGE=6_groute QT_QPA_PLATFORM=offscreen $(PICTURE_VIEWER) -no_splash -exit flow/congestion.tcl \
+		> $(LAYOUT_LOGS)/6_congestion.log 2>&1
+
+# Detailed route, timed on extracted wires
+$(LAYOUT_DIR)/7_droute.odb: $(LAYOUT_DIR)/6_groute.odb $(LAYOUT_SDC) flow/detail_route.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/detail_route.tcl,$(LAYOUT_LOGS)/7_droute.log)
+
+# Fill, final database, DEF and netlist
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_droute.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call layout_run,flow/finish.tcl,$(LAYOUT_LOGS)/8_finish.log)
+
+# GDS from the final DEF and the cells' layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_LOGS)/9_gds.log 2>&1
+
+# Picture of the final layout
+$(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
+	LAYOUT_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE_VIEWER) -no_splash -exit flow/pictures.tcl \
+		> $(LAYOUT_LOGS)/9_pictures.log 2>&1
+
+# The clock report must fail on a tree that reaches no register
+clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
+	LAYOUT_STAGE=5_2_cts $(call layout_run,tests/cases/clock_report_bad.tcl,$(LAYOUT_LOGS)/test_clock_report_bad.log)

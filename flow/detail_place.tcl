@@ -7,7 +7,10 @@ read_constraints
 # Repair slew, load and fanout after stitching, then setup, then legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+
+# Repair setup with a margin, which keeps the saturating revision's reserve on
+# the forwarding loop and covers what the tree and the wires take later
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

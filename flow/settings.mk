@@ -52,3 +52,31 @@ export SCAN_TREE_FANOUT ?= 32
 # Placement
 export PLACE_DENSITY    ?= 0.62
 export PLACE_SEED       ?= 1
+export PLACE_SETUP_MARGIN ?= 130
+
+# Clock tree
+export CLOCK_WIRE_LAYER  ?= M5
+export CTS_BUFFERS       ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW      ?= 30
+export CTS_MAX_SLEW      ?= 50
+export SRAM_CLOCK_LEAD   ?= 40
+export SRAM_CLOCK_TOLERANCE ?= 5
+export SRAM_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export HOLD_MARGIN       ?= 2
+export HOLD_SWAP_BELOW   ?= 7
+export HOLD_SWAP_SLACK   ?= 40
+
+# Global and detailed route
+export ROUTE_WNS_LIMIT   ?= -50
+export SRAM_PIN_KEEPOUT_LAYER ?= M5
+export SRAM_PIN_KEEPOUT ?= 0.05
+
+# Fill and final views
+export FILL_CELLS        ?= $(foreach vt,$(LAYOUT_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export GDS_TECH          ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_LEFS          ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export GDS_CELLS         ?= $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY   ?= fakeregfile_.*
