@@ -1036,3 +1036,14 @@ The review's findings and the run that covers each are listed in the
 *Menton-FSC design review*. The run records of the layout (first synthesis,
 first placement, first clock tree, first global route and the trial of the
 saturating revision) each give both loops' worst slack.
+
+RTL freeze
+----------
+
+The RTL is frozen at the first release, whose workload response trace is the
+reference of the trace match. It has passed the whole testbench, the mutant
+and coverage checks and the equivalence of the routed netlist (run R01). A
+later change to the RTL needs a reason from a report, a review or a failing
+test, must match the reference trace cycle for cycle, and is recorded in the
+run records with that reason. The saturating revision is not an RTL change of
+the base: it is a patch applied to a copy.

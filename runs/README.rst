@@ -69,5 +69,18 @@ unless marked. Records of the runs are beside this file.
      - +49.6 to +160
      - +180.8
 
+   * - `R01 <r01_first_route.rst>`_
+     - fad42ed
+     - routed GDS and the whole sign-off run
+     - 93,000 placed before the tree, 14,681 hold buffers added
+     - +24.9
+     - 0
+     - +5.9 (fast)
+     - 0
+     - 0 (router)
+     - 43,171 (core)
+     - +40.1
+     - +136.1
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -4,10 +4,14 @@ include = "signoff/menton_fsc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+synthesis = "build/synth"
+
 [files]
-synth = "build/synth/menton_fsc.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synthesis/menton_fsc.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Operating modes
 [[mode]]
