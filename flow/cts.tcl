@@ -131,8 +131,8 @@ proc net_distance {net x y} {
   return $nearest
 }
 
-# Feed a buffer from the tree net and in the size that bring its SRAM pin
-# nearest the target: rank the nets by the delays measured on the present
+# Feed a buffer from the tree net, and give it the size, that bring its SRAM
+# pin nearest the target: rank the nets by the delays measured on the present
 # one, try the three best in their best size, then size the buffer on the winner
 proc hang {clock_pin buffer target} {
   global tree_nets tree_arrivals sizes db
@@ -279,8 +279,9 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "after the tree: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+set tree_timing [format "after the tree: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts $tree_timing
 save_stage 5_1_tree
 
 # Keep the tree as built, so that repairs leave the SRAM leads alone
@@ -333,6 +334,7 @@ estimate_parasitics -placement
 
 # Report timing at both corners and the tree
 set summary [open $reports/5_2_cts.summary.txt w]
+puts $summary $tree_timing
 foreach corner {slow fast} {
   set line [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
