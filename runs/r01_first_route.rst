@@ -80,3 +80,45 @@ centre channel of each 2 x 2 group as the fullest places, with no overflow
 The forwarding loop keeps +40.1 ps after routing, against the 100 ps that
 the saturating revision needs. The 130 ps margin of placement (run P02) was
 spent by the clock tree and hold repairs, which keep no margin of their own.
+
+Whole sign-off run
+------------------
+
+The run was started on the layout of ``build/main`` with ``-j 4``, beside a
+partial run of another layout, and took over an hour. These are its lines
+for the checks that had reported when this record was committed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  structure    6 of 6 items passed, 122 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 372 s
+   PASS  bench        14 of 14 items passed, 463 s
+   PASS  grid         7 of 7 items passed, 469 s
+   PASS  crossings    2 of 2 items passed, 583 s
+   PASS  equiv        6 of 6 items passed, 1173 s
+   PASS  coverage     3 of 3 items passed, 1295 s
+   PASS  rtl          6 of 6 items passed, 1303 s
+   PASS  lvs          7 of 7 items passed, 1944 s
+   PASS  macros       11 of 11 items passed, 2530 s
+   PASS  power        3 of 3 items passed, 3383 s
+   PASS  electrical   13 of 13 items passed, 3418 s
+   PASS  parasitics   3 of 3 items passed, 3428 s
+   PASS  corners      11 of 11 items passed, 3439 s
+   PASS  slack        36 of 36 items passed, 3440 s
+           note: paths that touch fakeregfile_128x64, fakeregfile_32x46 are
+           estimates: the timing views are typical only
+
+Setup, hold, recovery, removal, gating and pulse width pass in both modes
+at every corner. Power and IR drop rest on the SRAMs' Liberty and the
+specification's macro power, so they are estimates.
+
+Not reported when this record was committed: gatesim, mutants, routing,
+ir, drc, clocks, sdc, constrained, exceptions, goals and record. The run's
+figures were therefore not written to ``runs/signoff.csv``, and these checks
+stand in ``signoff/pending`` until a whole run reports them.
