@@ -241,6 +241,9 @@ Meter
      stamp'    = now
 
   The new word is ``{tokens', stamp'}``, and status bit 1 is ``conform``.
+  The stamp is bits 31 to 0 of the word as the commands ahead of the meter
+  left it, so an add, byte add or masked write to the word changes the stamp
+  that a later meter reads, at any distance.
 
 Configuration
   Only command port 0 accepts configuration. Operand bit 40 is 1 for a write,
@@ -301,7 +304,8 @@ Timing at the ports
 
 Edges are counted from the edge at which a command is taken (edge 0). A
 command that hits, and meets no other response at its response port and no
-replay in its bank, is answered with ``rspN_valid`` sampled high at edge 9.
+replay or held cycle in its bank (see `Where requests meet`_), is answered
+with ``rspN_valid`` sampled high at edge 9.
 This hit latency is the same in every revision.
 
 Each bank serves one command a cycle. When the commands taken in each cycle go
@@ -492,10 +496,14 @@ Where requests meet
        included, because whether a command hits is known only after
        admission. The crossbar holds the ports' commands for that bank.
        Commands to other banks proceed.
-   * - A fill against hits in its set
-     - Both proceed. The fill's writes use SRAM ports that hits leave free and
-       never delay a hit. A hit to the line being filled is a miss until the
-       fill completes and joins the queue.
+   * - A fill or a writeback against hits
+     - Both proceed. The fill's writes and the victim's reads use SRAM ports
+       that the bank's commands leave free. One that has found no free port
+       for 16 cycles in a row holds the bank's admission for one cycle (a
+       held cycle), which delays the next new command or replay by a cycle.
+       A stream of hits therefore slows a fill or writeback but never stops
+       it. A hit to the line being filled is a miss until the fill completes
+       and joins the queue.
    * - Replay against new commands
      - A replay issues ahead of new commands of the same bank, one a cycle,
        and delays them.

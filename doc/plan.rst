@@ -157,8 +157,8 @@ allows a counter read in traffic to miss the events of the last eight cycles.
 Hit pipeline
 ------------
 
-A command taken at edge 0 that hits, and meets no replay in its bank and no
-other response at its port, is sampled by its engine at edge 9 in both
+A command taken at edge 0 that hits, and meets no replay or held cycle in its
+bank and no other response at its port, is sampled by its engine at edge 9 in both
 revisions. Edges are counted as in the interface ("Timing at the ports").
 
 .. list-table::
@@ -270,10 +270,19 @@ the A edge and returns the old entry when a write falls on that edge. T
 therefore takes the tag of its set from a bypass when a fill wrote it at
 either of the last two edges.
 
-Fill writes and victim reads use only SRAM ports that the hit pipeline leaves
-free in that cycle, so they cost no bubbles. A command in A leaves the read
-ports of the other parity free, and W leaves three of the four write ports
-free. Error and configuration commands and idle cycles leave all ports free.
+Fill writes and victim reads use SRAM ports that the hit pipeline leaves
+free in that cycle, so they normally cost no bubbles. A command in A leaves
+the read ports of the other parity free, and W leaves three of the four write
+ports free. Error and configuration commands and idle cycles leave all ports
+free. A stream of hits to one word parity would still keep that parity's read
+ports busy for as long as it lasts, and writes to one way and parity its write
+port, so a victim read or fill write that has found no free port for 16
+cycles in a row holds admission from X2 and replay for one cycle. That cycle
+frees every read port at once and every write port three edges later, when
+its bubble reaches W. The counter then starts again, so a starved victim read
+costs at most four such cycles, and so does a fill. In the
+workload the counter never reaches its limit (each parity is busy about half
+the cycles), so the held cycles are outside the miss-rate budget.
 
 
 One-cycle loops
@@ -423,11 +432,17 @@ Replay
   commands waiting in X2. A replayed command skips the table match and
   updates the filled way. Its response has status bit 0 low. Commands that
   match the entry while it replays join the end of its queue, so the line's
-  order holds. The entry is freed when its queue is empty.
+  order holds. The entry is freed when its queue is empty and its last
+  replay has left T, where that replay sets the dirty bit. A waiting entry of
+  the set takes the freed way at that edge, ahead of any new miss, and queues
+  a writeback if the line is dirty. Freeing the entry one cycle earlier,
+  with the last replay still in T, would hand over a way whose dirty bit is
+  not yet set, and the replayed update would be lost under the next fill.
 
 Admission replaces any stall in T. T never holds a command, because the
 replay that would free it also needs A and T. A command leaves X2 for A only
-in a cycle where no replay issues, and only if all of the following hold (a
+in a cycle where no replay issues and admission is not held for a fill write
+or victim read, and only if all of the following hold (a
 lookup command is one with opcode 0 to 4):
 
 .. list-table:: Admission from X2 to A

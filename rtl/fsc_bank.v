@@ -182,6 +182,7 @@ module fsc_bank #(
     wire         victim_read_way;
     wire         victim_done;
     wire         writeback_next;
+    wire         admission_hold;
     wire [63:0]  way0_word;
     wire [63:0]  way1_word;
     wire [63:0]  fwd_word;
@@ -274,10 +275,11 @@ module fsc_bank #(
         end
     end
 
-    // Admit a replay ahead of the crossbar, else the X2 head if nothing it may need is short
+    // Admit a replay ahead of the crossbar, else the X2 head if nothing it may
+    // need is short. A held cycle admits nothing, to free the SRAM ports.
     assign replay_port = replay_command_q[1:0];
-    assign replay_issue = replay_valid_q & credit_ok[replay_port];
-    assign x2_issue = x2_valid & ~replay_valid_q & credit_ok[x2_port] & (x2_noop | arrival_ok);
+    assign replay_issue = replay_valid_q & credit_ok[replay_port] & ~admission_hold;
+    assign x2_issue = x2_valid & ~replay_valid_q & credit_ok[x2_port] & (x2_noop | arrival_ok) & ~admission_hold;
     assign issue = replay_issue | x2_issue;
 
     // Stage the next replay
@@ -581,7 +583,8 @@ module fsc_bank #(
         .victim_way      (victim_read_way),
         .victim_done     (victim_done),
         .writeback_next  (writeback_next),
-        .bank_req_data   (bank_req_data)
+        .bank_req_data   (bank_req_data),
+        .admission_hold  (admission_hold)
     );
 
     // Register the response in W

@@ -37,17 +37,20 @@ module fsc_data #(
     input  wire         victim_way,
     output wire         victim_done,
     input  wire         writeback_next,
-    output wire [255:0] bank_req_data
+    output wire [255:0] bank_req_data,
+    output reg          admission_hold
 );
 
     localparam [1:0] FILL_EMPTY = 2'd0;
     localparam [1:0] FILL_HALF = 2'd1;
     localparam [1:0] FILL_WRITE = 2'd2;
+    localparam [3:0] WAIT_LIMIT = 4'd15;
 
     reg  [1:0]   fill_state_q;
     reg  [2:0]   fill_entry_q;
     reg  [255:0] fill_low_q;
     reg  [255:0] fill_high_q;
+    reg  [3:0]   service_wait_q;
 
     reg  [1:0]   fill_state_next;
 
@@ -73,6 +76,8 @@ module fsc_data #(
     wire         fill_low_clock;
     wire         fill_high_clock;
     wire [63:0]  writeback_word [0:7];
+    wire         service_pending;
+    wire         service_progress;
 
     genvar sram;
     genvar parity;
@@ -256,6 +261,29 @@ module fsc_data #(
     endgenerate
 
     assign bank_req_data = {writeback_word[3], writeback_word[2], writeback_word[1], writeback_word[0]};
+
+    // Hold admission for one cycle when a fill write or victim read has found
+    // no free port for 16 cycles, so that a stream of hits cannot starve it.
+    // The cycle frees the read ports at once and the write ports three edges later.
+    assign service_pending = (victim_read & ~(victim_count[0][2] & victim_count[1][2])) | ((fill_state_q == FILL_WRITE) & ~fill_written);
+    assign service_progress = (|victim_issue) | (|fill_write);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            service_wait_q <= 4'd0;
+            admission_hold <= 1'b0;
+        end else begin
+            admission_hold <= 1'b0;
+            if (!service_pending || service_progress) begin
+                service_wait_q <= 4'd0;
+            end else if (service_wait_q == WAIT_LIMIT) begin
+                service_wait_q <= 4'd0;
+                admission_hold <= 1'b1;
+            end else begin
+                service_wait_q <= service_wait_q + 4'd1;
+            end
+        end
+    end
 
     // Select the ports of each SRAM
     generate
