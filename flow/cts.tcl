@@ -290,6 +290,7 @@ set_dont_touch [concat $tree_cells $sram_buffers]
 # Repair setup
 repair_design
 repair_timing -setup
+forward_loop_to_slvt
 
 # Give the launching flip-flop of each scan link with less than
 # HOLD_SWAP_BELOW of hold slack at the fast corner the RVT twin, where its

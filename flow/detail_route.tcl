@@ -66,6 +66,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair hold on the extracted wires, then route the new buffers
+forward_loop_to_slvt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -93,6 +93,7 @@ note "antenna violations: $antennas"
 global_route -start_incremental
 repair_design
 repair_timing -setup
+forward_loop_to_slvt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 note "hold buffers: [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]]"
 detailed_placement

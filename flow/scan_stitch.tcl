@@ -57,6 +57,47 @@ proc slice_order {items} {
     [serpentine [lrange $items $half end] 0]]
 }
 
+# Order a slice's flip-flops group by group, where a group shares one clock
+# net. Links inside a group see only the skew of one leaf of the clock tree,
+# while a link between two gated branches can need several hold buffers.
+# Groups follow the slice order of their centres, and each group runs in
+# the direction that the slice order gives its members.
+proc clock_group_order {items} {
+  set groups [dict create]
+  foreach item $items {
+    set clock_net [[[lindex $item 2] findITerm CLK] getNet]
+    dict lappend groups [$clock_net getName] $item
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+  set rank [dict create]
+  set position 0
+  foreach item [slice_order $items] {
+    dict set rank [lindex $item 2] $position
+    incr position
+  }
+  set result {}
+  foreach centre [slice_order $centres] {
+    set members {}
+    foreach member [dict get $groups [lindex $centre 2]] {
+      lappend members [list [dict get $rank [lindex $member 2]] $member]
+    }
+    foreach entry [lsort -integer -index 0 $members] {
+      lappend result [lindex $entry 1]
+    }
+  }
+  return $result
+}
+
 proc new_buffer {name input output location} {
   global block buffer_master
   set inst [odb::dbInst_create $block $buffer_master $name]
@@ -112,7 +153,7 @@ puts "stitching [llength $flops] scan flip-flops into $chains chains"
 set chain 0
 foreach slice [slices $flops $chains] {
   set order {}
-  foreach item [slice_order $slice] {
+  foreach item [clock_group_order $slice] {
     lappend order [lindex $item 2]
   }
 
@@ -173,7 +214,13 @@ foreach slice [slices $flops $chains] {
     [$previous findITerm QN] connect $last_net
   }
   new_buffer scan_out_buffer_$chain $last_net $out_net [center $previous]
-  puts "chain $chain: [llength $order] flip-flops, [[lindex $order 0] getName] to [$previous getName]"
+  set crossings 0
+  foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
+    if {[[$first findITerm CLK] getNet] ne [[$second findITerm CLK] getNet]} {
+      incr crossings
+    }
+  }
+  puts "chain $chain: [llength $order] flip-flops, $crossings links between clock nets, [[lindex $order 0] getName] to [$previous getName]"
   incr chain
 }
 

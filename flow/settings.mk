@@ -2,7 +2,7 @@
 
 # Inputs
 export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
-export LAYOUT_NETLIST  ?= build/synth/menton_fsc.v
+export LAYOUT_NETLIST  ?= $(SYNTH_DIR)/menton_fsc.v
 export LAYOUT_SDC      ?= constraints/func.sdc
 export LAYOUT_DIR      ?= build/layout
 export LAYOUT_VT       ?= L R SL
@@ -53,6 +53,7 @@ export SCAN_TREE_FANOUT ?= 32
 export PLACE_DENSITY    ?= 0.62
 export PLACE_SEED       ?= 1
 export PLACE_SETUP_MARGIN ?= 130
+export LOOP_SLVT_PINS   ?= u_bank_*u_alu*fwd_word_q*/D
 
 # Clock tree
 export CLOCK_WIRE_LAYER  ?= M5

@@ -62,3 +62,25 @@ proc to_dbu {value} {
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Move the forwarding loop's cone to SLVT. The loop closes in one cycle at
+# the fixed hit latency and keeps the saturating revision's reserve, while
+# elsewhere SLVT stays at what synthesis chose. Repairs resize cells to the
+# other flavours, so each stage calls this after its setup repair. The
+# footprints match, so nothing moves.
+proc forward_loop_to_slvt {} {
+  set swapped 0
+  set loop_pins [get_pins -hierarchical $::env(LOOP_SLVT_PINS)]
+  foreach cell [get_fanin -to $loop_pins -flat -only_cells -trace_arcs timing] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */${stem}SL]
+    if {$faster ne ""} {
+      replace_cell $cell [lindex $faster 0]
+      incr swapped
+    }
+  }
+  puts "forwarding loop: [llength $loop_pins] endpoints, $swapped cells moved to SLVT"
+}

@@ -5,6 +5,16 @@ if {[ord::get_db_block] eq "NULL"} {
   load_stage $::env(LAYOUT_STAGE)
 }
 read_constraints
+
+# Time a stage with a clock tree on its propagated clocks
+set stage_number [scan $::env(LAYOUT_STAGE) %d]
+if {$stage_number ne "" && $stage_number >= 5} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  set_propagated_clock [all_clocks]
+  puts "clocks propagated through the tree of $::env(LAYOUT_STAGE)"
+}
 estimate_parasitics -placement
 
 set loops {
