@@ -295,8 +295,9 @@ A line address ``L`` (28 bits) maps to a bank, a set and a tag:
    tag  = L[27:7]
 
 Each bank holds 32 sets of two ways, 64 lines. A miss evicts the least
-recently used way that no pending miss holds. A hit makes its way the most
-recently used one.
+recently used way that no pending miss holds. A way becomes the most recently
+used one when a miss takes it, and again whenever a command hits in it or is
+replayed into it.
 
 
 Timing at the ports

@@ -30,6 +30,7 @@ package fsc_reference;
   // Pipeline depth from a command taken to its tag stage
   localparam int TAG_STAGE = 4;
   localparam int HIT_LATENCY = 9;
+  localparam longint OPEN_END = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Command word, in the order of its bits
   typedef struct packed {
@@ -375,6 +376,15 @@ package fsc_reference;
     longint port_late[4][$];
     int     line_commands[bit [27:0]][$];
 
+    // Windows in which a bank may hold its admission for a victim read or a fill write
+    longint held_open[4][$];
+    longint held_close[4][$];
+    int     fill_window[bit [27:0]];
+    longint writeback_before_request[4];
+    int     latency_suspects[$];
+    longint held_excused_responses;
+    longint held_excused_hits;
+
     // Errors and counts
     int     error_count;
     string  first_error;
@@ -404,6 +414,9 @@ package fsc_reference;
       outstanding = 0;
       outstanding_config = 0;
       max_states = 1;
+      held_excused_responses = 0;
+      held_excused_hits = 0;
+      for (int b = 0; b < 4; b++) writeback_before_request[b] = -1;
     endfunction
 
     function void fail(string message);
@@ -479,13 +492,16 @@ package fsc_reference;
       if (cycle - record.taken < HIT_LATENCY)
         fail($sformatf("response at cycle %0d after %0d cycles, earlier than the hit latency: %s",
                        cycle, cycle - record.taken, record.describe()));
-      if (record.expect_latency >= 0 && cycle - record.taken != record.expect_latency)
+      if (record.expect_latency == HIT_LATENCY && cycle - record.taken > HIT_LATENCY)
+        late_response(record);
+      else if (record.expect_latency >= 0 && cycle - record.taken != record.expect_latency)
         fail($sformatf("response at cycle %0d after %0d cycles, expected %0d: %s",
                        cycle, cycle - record.taken, record.expect_latency, record.describe()));
       if (status[STATUS_OVERFLOW])
         fail($sformatf("reserved status bit 3 set at cycle %0d: %s", cycle, record.describe()));
 
       if (cycle - record.taken != HIT_LATENCY) port_late[port].push_back(cycle);
+      if (latency_suspects.size() > 0) settle_late_responses(0);
       if (record.is_data()) data_response(record);
       else special_response(record);
       if (!is_register_access(record) || !config_registers::known(record.command.operand[39:32])) last_counted = cycle;
@@ -572,6 +588,13 @@ package fsc_reference;
 
       // Meter time lies between the tag stages of arrival and answer
       if (record.command.opcode == OP_METER) check_meter_time(record);
+
+      // The first replayed response of a line ends its fill's window
+      if (!record.hit() && fill_window.exists(record.command.line)) begin
+        int index = fill_window[record.command.line];
+        held_close[bank][index] = record.answered_at;
+        fill_window.delete(record.command.line);
+      end
 
       // Hit or miss
       check_residency(record);
@@ -725,6 +748,13 @@ package fsc_reference;
       return 0;
     endfunction
 
+    function bit heads_answered(word_chain chain, chain_state state);
+      for (int port = 0; port < 4; port++)
+        if (state.index[port] < chain.pending[port].size() && !commands[chain.pending[port][state.index[port]]].answered)
+          return 0;
+      return 1;
+    endfunction
+
     function bit complete(word_chain chain, chain_state state);
       for (int port = 0; port < 4; port++)
         if (state.index[port] != chain.pending[port].size()) return 0;
@@ -762,10 +792,13 @@ package fsc_reference;
         end
       end
 
-      // Keep orders that wait for answers or that are complete
+      // Keep orders that wait for answers or that are complete. An order whose next command on
+      // every port is answered has all its extensions above, so it is dropped: a long run of
+      // commands to one word would otherwise keep one order for every command answered.
       stuck = null;
       foreach (chain.states[i]) begin
-        if (complete(chain, chain.states[i]) || (waiting(chain, chain.states[i]) && !blocked(chain, chain.states[i])))
+        if (complete(chain, chain.states[i]) || (waiting(chain, chain.states[i]) && !blocked(chain, chain.states[i])
+                                                 && !heads_answered(chain, chain.states[i])))
           kept.push_back(chain.states[i]);
         else if (stuck == null || chain.states[i].path.size() > stuck.path.size()) stuck = chain.states[i];
       end
@@ -779,6 +812,25 @@ package fsc_reference;
       chain.states = kept;
       if (kept.size() > max_states) max_states = kept.size();
       compact(chain);
+      settle_path(chain);
+    endfunction
+
+    // With one order left, the commands it has placed are settled. Move them to the history, so
+    // that a long unbroken run of commands on one word does not copy an ever longer path.
+    function void settle_path(word_chain chain);
+      chain_state state;
+      if (chain.states.size() != 1 || chain.states[0].path.size() < 32) return;
+      state = chain.states[0];
+      foreach (state.path[i]) begin
+        chain.history_ids.push_back(state.path[i]);
+        chain.history_values.push_back(commands[state.path[i]].data);
+        commands[state.path[i]].position = chain.history_ids.size();
+      end
+      for (int port = 0; port < 4; port++) begin
+        repeat (state.index[port]) void'(chain.pending[port].pop_front());
+        state.index[port] = 0;
+      end
+      state.path.delete();
     endfunction
 
     function void report_stuck(word_chain chain, chain_state stuck);
@@ -854,15 +906,39 @@ package fsc_reference;
 
     // Link events
     function void fill_request(bit [27:0] line, longint cycle);
+      int bank = bank_of(line);
+      longint close;
       fill_requested[line].push_back(cycle);
-      bank_requests[bank_of(line)].push_back(cycle);
+      bank_requests[bank].push_back(cycle);
       last_link_event = cycle;
+
+      // The victim may be read from the evicting miss's arrival to its writeback, or to this
+      // request when the victim was clean
+      close = writeback_before_request[bank] >= 0 ? writeback_before_request[bank] : cycle;
+      writeback_before_request[bank] = -1;
+      held_open[bank].push_back(evicting_miss(line, cycle));
+      held_close[bank].push_back(close);
+    endfunction
+
+    // Arrival of the oldest command of a line still unanswered at its fill request
+    function longint evicting_miss(bit [27:0] line, longint cycle);
+      if (line_commands.exists(line)) begin
+        int ids[$] = line_commands[line];
+        foreach (ids[i]) begin
+          command_record command = commands[ids[i]];
+          if (command.taken <= cycle && (!command.answered || command.answered_at > cycle)) return command.taken;
+        end
+      end
+      return cycle;
     endfunction
 
     function void fill_done(bit [27:0] line, longint cycle);
       int bank = bank_of(line);
       fill_completed[line].push_back(cycle);
       bank_fills[bank].push_back(cycle);
+      fill_window[line] = held_open[bank].size();
+      held_open[bank].push_back(cycle);
+      held_close[bank].push_back(OPEN_END);
       if (registers.counting()) registers.fills[bank]++;
       last_link_event = cycle;
     endfunction
@@ -876,6 +952,7 @@ package fsc_reference;
       record.memory_before = memory_before;
       record.first_beat = first_beat;
       writebacks.push_back(record);
+      writeback_before_request[bank] = first_beat;
       if (registers.counting()) registers.writebacks[bank]++;
       last_link_event = cycle;
 
@@ -1018,6 +1095,7 @@ package fsc_reference;
 
     // Checks once every command is answered
     function void drained_checks();
+      settle_late_responses(1);
       foreach (chains[key]) begin
         if (!(chains[key].states.size() == 1 && complete(chains[key], chains[key].states[0])))
           fail($sformatf("word %07h.%0d left with unresolved commands", key[30:3], key[2:0]));
@@ -1028,6 +1106,10 @@ package fsc_reference;
 
     // Reset: drop every command in flight and start a new epoch
     function void reset_logic(longint cycle);
+      settle_late_responses(1);
+      foreach (fill_window[line]) held_close[bank_of(line)][fill_window[line]] = cycle;
+      fill_window.delete();
+      for (int b = 0; b < 4; b++) writeback_before_request[b] = -1;
       foreach (commands[i])
         if (commands[i].epoch == epoch && !commands[i].answered && !commands[i].dropped) begin
           commands[i].dropped = 1;
@@ -1057,6 +1139,62 @@ package fsc_reference;
       last_counted = cycle;
     endfunction
 
+    // True when a victim read or fill write of the bank may be in progress at the admission of a
+    // command taken at the given cycle, which is two cycles later, give or take one
+    function bit held_window(int bank, longint taken);
+      for (int i = 0; i < held_open[bank].size(); i++)
+        if (held_open[bank][i] <= taken + 3 && held_close[bank][i] >= taken + 1) return 1;
+      return 0;
+    endfunction
+
+    // 1 when a late response is excused by a held cycle, 0 when not, -1 while a command of its
+    // bank that arrived before it is unanswered and may still turn out to evict
+    function int held_decision(command_record record, bit final_call);
+      int bank = bank_of(record.command.line);
+      if (held_window(bank, record.taken)) return 1;
+      for (int port = 0; port < 4; port++) begin
+        int waiting_ids[bit [7:0]] = by_tag[port];
+        foreach (waiting_ids[tag]) begin
+          command_record other = commands[waiting_ids[tag]];
+          if (other.is_data() && bank_of(other.command.line) == bank && other.taken <= record.taken + 3)
+            return final_call ? 1 : -1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A command expected at the hit latency and answered later
+    function void late_response(command_record record);
+      int decision = held_decision(record, 0);
+      if (decision == 1) held_excused_responses++;
+      else if (decision < 0) latency_suspects.push_back(record.id);
+      else fail_late(record);
+    endfunction
+
+    function void fail_late(command_record record);
+      fail($sformatf("response at cycle %0d after %0d cycles, expected %0d, with no victim read or fill write possible in its bank: %s",
+                     record.answered_at, record.answered_at - record.taken, record.expect_latency, record.describe()));
+    endfunction
+
+    // Late responses that waited for the outcome of older commands of their bank
+    function void settle_late_responses(bit final_call);
+      int undecided[$];
+      foreach (latency_suspects[i]) begin
+        command_record record = commands[latency_suspects[i]];
+        int decision = held_decision(record, final_call);
+        if (decision == 1) held_excused_responses++;
+        else if (decision == 0) fail_late(record);
+        else undecided.push_back(latency_suspects[i]);
+      end
+      latency_suspects = undecided;
+    endfunction
+
+    function bit held_between(ref int map[], input longint first, input longint last);
+      for (longint c = first; c <= last; c++)
+        if (c >= 0 && c < map.size() && map[c] > 0) return 1;
+      return 0;
+    endfunction
+
     // Number of entries of a time-ordered list up to a cycle
     function int count_upto(ref longint list[$], input longint cycle);
       int low, high;
@@ -1081,7 +1219,27 @@ package fsc_reference;
       longint port_contended[4];
       longint bank_misses[4][$];
       longint port_replays[4][$];
+      int held_map[4][];
+      longint last_cycle;
       count = 0;
+      held_excused_hits = 0;
+
+      // Cycles at which each bank may hold admission for a victim read or fill write
+      last_cycle = 0;
+      foreach (commands[i])
+        if (commands[i].answered && commands[i].answered_at > last_cycle) last_cycle = commands[i].answered_at;
+      for (int b = 0; b < 4; b++) begin
+        held_map[b] = new[last_cycle + 8];
+        for (int i = 0; i < held_open[b].size(); i++) begin
+          longint open = held_open[b][i] < 0 ? 0 : held_open[b][i];
+          longint close = held_close[b][i] > last_cycle + 6 ? last_cycle + 6 : held_close[b][i];
+          if (open > last_cycle + 6) continue;
+          held_map[b][open]++;
+          held_map[b][close + 1]--;
+        end
+        for (int c = 1; c < last_cycle + 8; c++) held_map[b][c] += held_map[b][c - 1];
+      end
+
       foreach (commands[i])
         if (commands[i].epoch == epoch && commands[i].answered && commands[i].is_data() && !commands[i].hit()) begin
           bank_misses[bank_of(commands[i].command.line)].push_back(commands[i].taken);
@@ -1124,6 +1282,10 @@ package fsc_reference;
         if (!record.hit() || record.answered_at - record.taken != HIT_LATENCY) port_contended[port] = record.taken;
         if (record.is_data() && record.hit() && !contended && record.taken >= from_cycle && record.taken < to_cycle) begin
           int latency = int'(record.answered_at - record.taken);
+          if (latency > HIT_LATENCY && held_between(held_map[bank], record.taken + 1, record.taken + 3)) begin
+            held_excused_hits++;
+            continue;
+          end
           count++;
           if (latency > worst) worst = latency;
           if (latency != HIT_LATENCY) begin

@@ -1382,6 +1382,461 @@ module menton_fsc_tb;
     wait_quiet("line of the held request");
   endtask
 
+  function automatic string either(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // Latency of the uncontended hits of this reset epoch, which a reset would drop
+  task automatic check_hit_latency(string what);
+    int count, worst, late;
+    board.hit_latency(0, cycle, count, worst, late);
+    $display("%s: %0d uncontended hits before a reset at cycle %0d, longest %0d cycles, %0d late hits excused by a possible victim read or fill write",
+             what, count, cycle, worst, board.held_excused_hits);
+  endtask
+
+  // A miss waiting for a way takes the way of a line whose last replay is in flight. Lines A
+  // and B hold both ways of one set, a third miss C waits, and A's fill is let go from 14
+  // cycles before to 12 cycles after C arrives. The banks run side by side, ten cycles apart,
+  // because the block takes a fill about every nine cycles and A's fills must not wait.
+  typedef struct {
+    int kind;
+    bit a_first;
+    bit c_add;
+    int delay;
+  } handover_point;
+
+  task automatic run_handover();
+    string queue_names [4] = '{"one add", "an add and a second add", "a masked write", "a byte add"};
+    string group_names [5] = '{"one add in A's queue", "an add and a second add in A's queue",
+                               "a masked write in A's queue", "a byte add in A's queue",
+                               "one add in A's queue, fill let go before C arrived"};
+    handover_point plan [4][$];
+    int points [5][2];
+    int gap_low [5][2];
+    int gap_high [5][2];
+    int written_once [5][2];
+    int set_index = 0;
+    int rounds = 0;
+    int done = 0;
+    watchdog_cycles = 24000;
+    controller.latency_min = 1;
+    controller.latency_max = 1;
+
+    // One add in A's queue at every delay from 0 to 12, both fill orders, both opcodes of C and
+    // in every bank. Fills let go 1 to 14 cycles before C arrives put C's tag stage anywhere
+    // from A's fill write to just after A's replay. Those and the other queues run with the
+    // bank, the fill order and C's opcode varied. Delays never fall from one bank to the next,
+    // so that the releases stay ten cycles apart.
+    for (int a_first = 1; a_first >= 0; a_first--)
+      for (int c_add = 0; c_add < 2; c_add++)
+        for (int delay = 0; delay <= 12; delay++)
+          for (int k = 0; k < 4; k++) plan[k].push_back('{0, a_first, c_add, delay});
+    begin
+      int slot = 0;
+      for (int delay = -14; delay < 0; delay++)
+        for (int a_first = 1; a_first >= 0; a_first--) begin
+          plan[slot].push_back('{0, a_first, (delay + a_first + 14) % 2, delay});
+          slot = (slot + 1) % 4;
+        end
+      for (int delay = 0; delay <= 12; delay++)
+        for (int kind = 1; kind < 4; kind++) begin
+          plan[slot].push_back('{kind, (delay + kind) % 2, (delay / 2 + kind) % 2, delay});
+          slot = (slot + 1) % 4;
+        end
+    end
+    for (int kind = 0; kind < 5; kind++)
+      for (int order = 0; order < 2; order++) begin
+        points[kind][order] = 0;
+        gap_low[kind][order] = 1000;
+        gap_high[kind][order] = -1000;
+        written_once[kind][order] = 0;
+      end
+
+    while (plan[0].size() + plan[1].size() + plan[2].size() + plan[3].size() > 0) begin
+      handover_point point [4];
+      bit active [4];
+      bit [27:0] a [4];
+      bit [27:0] b [4];
+      bit [27:0] c [4];
+      command_item a_items [4][$];
+      command_item c_items [4];
+      longint released [4];
+      longint arrival [4];
+      string name [4];
+      longint t;
+      int waited;
+      bit all_requested;
+
+      // Start from empty sets, so that the first miss of a set takes the same way each time
+      if (set_index == 32) begin
+        wait_quiet("handover before a reset");
+        check_hit_latency("handover");
+        reset_block(3);
+        set_index = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        active[k] = plan[k].size() > 0;
+        if (!active[k]) continue;
+        point[k] = plan[k].pop_front();
+        name[k] = $sformatf("bank %0d, %s in A's queue, %s, C a %s, A's fill let go %0d cycles %s C arrived", k,
+                            queue_names[point[k].kind], either(point[k].a_first, "A missed first", "B missed first"),
+                            either(point[k].c_add, "add", "read"), point[k].delay < 0 ? -point[k].delay : point[k].delay,
+                            either(point[k].delay < 0, "before", "after"));
+        a[k] = fresh(k, set_index);
+        b[k] = fresh(k, set_index);
+        c[k] = fresh(k, set_index);
+        controller.hold(a[k]);
+        controller.hold(b[k]);
+        controller.hold(c[k]);
+      end
+      set_index++;
+
+      // Misses to A and B, the rest of A's queue, then C, from port k to bank k
+      t = soon(2);
+      for (int k = 0; k < 4; k++) begin
+        longint start = t + 10 * k;
+        bit [2:0] opcode;
+        bit [53:0] operand;
+        if (!active[k]) continue;
+        arrival[k] = start + 14 + (point[k].delay < 0 ? -point[k].delay : 0);
+        case (point[k].kind)
+          2: begin
+            opcode = OP_WRITE;
+            operand = write_operand(8'h3C, 32'hA500_005A + 32'(point[k].delay));
+          end
+          3: begin
+            opcode = OP_BYTE_ADD;
+            operand = 54'(40000 + 16 * point[k].delay + k);
+          end
+          default: begin
+            opcode = OP_ADD;
+            operand = 54'(64'h1_0000_0100 + 64'(16 * point[k].delay + k));
+          end
+        endcase
+        if (!point[k].a_first) void'(issue(k, OP_READ, b[k], 1, 0, start, 0));
+        a_items[k].push_back(issue(k, opcode, a[k], 0, operand, point[k].a_first ? start : start + 1, 0));
+        if (point[k].a_first) void'(issue(k, OP_READ, b[k], 1, 0, start + 1, 0));
+        if (point[k].kind == 1) a_items[k].push_back(issue(k, OP_ADD, a[k], 5, 54'(-(300 + point[k].delay)), start + 2, 0));
+        c_items[k] = issue(k, point[k].c_add ? OP_ADD : OP_READ, c[k], 2, point[k].c_add ? 54'(11 + point[k].delay) : 54'd0,
+                           arrival[k], 0);
+      end
+
+      // Let A's fill go a fixed number of cycles after C arrives
+      for (int k = 0; k < 4; k++) begin
+        if (!active[k]) continue;
+        wait_until(arrival[k] + point[k].delay);
+        controller.release_line(a[k]);
+        released[k] = cycle;
+      end
+
+      // A's way is the only one free, so C must request its line, after A's writeback
+      waited = 0;
+      all_requested = 0;
+      while (!all_requested && waited < 80) begin
+        @(negedge clk);
+        waited++;
+        all_requested = 1;
+        for (int k = 0; k < 4; k++) if (active[k] && !board.fill_requested.exists(c[k])) all_requested = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        int kind, order;
+        if (!active[k]) continue;
+        kind = point[k].delay < 0 ? 4 : point[k].kind;
+        order = point[k].a_first;
+        expect_taken(c_items[k], arrival[k], "handover");
+        if (!board.fill_completed.exists(a[k]) || board.fill_completed[a[k]][0] != released[k] + 3)
+          board.fail($sformatf("handover: stimulus: %s: fill of A not completed three cycles after its release at cycle %0d",
+                               name[k], released[k]));
+        else if (!board.fill_requested.exists(c[k]))
+          board.fail($sformatf("handover: %s: C's line not requested within 80 cycles of A's release at cycle %0d",
+                               name[k], released[k]));
+        else if (board.fill_requested[c[k]][0] <= board.fill_completed[a[k]][0])
+          board.fail($sformatf("handover: %s: C's line requested at cycle %0d while both ways were pending (A filled at cycle %0d)",
+                               name[k], board.fill_requested[c[k]][0], board.fill_completed[a[k]][0]));
+        else begin
+          int gap = int'(board.fill_requested[c[k]][0] - board.fill_completed[a[k]][0]);
+          if (gap < gap_low[kind][order]) gap_low[kind][order] = gap;
+          if (gap > gap_high[kind][order]) gap_high[kind][order] = gap;
+        end
+      end
+      controller.release_all();
+      wait_answered("handover fills");
+
+      // Traffic in the set after C's fill, then A again, which must miss and read A's update
+      for (int k = 0; k < 4; k++) begin
+        if (!active[k]) continue;
+        void'(issue(k, OP_ADD, b[k], 2, 54'(7 + point[k].delay), 0, 1));
+        void'(issue(k, OP_READ, c[k], 3, 0, 0, 1));
+        void'(issue(k, OP_READ, a[k], 0, 0, 0, 0));
+        if (point[k].kind == 1) void'(issue(k, OP_READ, a[k], 5, 0, 0, 0));
+      end
+      wait_answered("handover read back");
+
+      // Exactly one writeback of A, carrying its replayed update
+      for (int k = 0; k < 4; k++) begin
+        int kind, order;
+        if (!active[k]) continue;
+        kind = point[k].delay < 0 ? 4 : point[k].kind;
+        order = point[k].a_first;
+        points[kind][order]++;
+        done++;
+        if (writebacks_of(a[k]) != 1) begin
+          board.fail($sformatf("handover: %s: line A written back %0d times, expected once", name[k], writebacks_of(a[k])));
+          continue;
+        end
+        written_once[kind][order]++;
+        for (int i = 0; i < a_items[k].size(); i++) begin
+          command_t command = command_t'(a_items[k][i].word);
+          int id = a_items[k][i].id;
+          if (id >= 0 && board.commands[id].answered && memory.read_word(a[k], command.word) != board.commands[id].data)
+            board.fail($sformatf("handover: %s: word %0d of A written back as %016h, the replayed %s left %016h",
+                                 name[k], command.word, memory.read_word(a[k], command.word), opcode_name(command.opcode),
+                                 board.commands[id].data));
+        end
+      end
+      rounds++;
+      if (rounds % 16 == 0) $display("handover: %0d points done at cycle %0d", done, cycle);
+    end
+
+    for (int kind = 0; kind < 5; kind++)
+      for (int order = 1; order >= 0; order--)
+        $display("handover: %s, %s: %0d points, C requested %0d to %0d cycles after A's fill, A written back once in %0d",
+                 group_names[kind], either(order, "A missed first", "B missed first"), points[kind][order], gap_low[kind][order],
+                 gap_high[kind][order], written_once[kind][order]);
+  endtask
+
+  // A stream of hits against a miss in its bank, whose fill writes and victim reads need SRAM
+  // ports that the stream keeps busy. Two cases run side by side in two banks: port 0 streams
+  // and port 1 misses in one, ports 2 and 3 in the other.
+  localparam int STARVATION_BOUND = 600;
+  localparam int STARVATION_TAIL = 1000;
+  localparam int STARVATION_LEAD = 20;
+
+  task automatic run_starvation();
+    int worst = 0;
+    watchdog_cycles = 20000;
+    controller.ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      bit [27:0] streamed [2];
+      bit [27:0] missing [2];
+      bit [27:0] victims [2];
+      bit [27:0] others [2];
+      bit dirty_victim [2];
+      command_item miss [2];
+      command_item last [2];
+      string name [2];
+      int bank [2];
+      longint start, limit, stream_end;
+      int length;
+
+      // Empty sets, so that the line filled first in a set takes the same way each time
+      if (round > 0) begin
+        if (board.outstanding == 0) wait_quiet("starvation before a reset");
+        check_hit_latency("starvation");
+        reset_block(3);
+      end
+      controller.latency_min = 4;
+      controller.latency_max = 4;
+
+      // The victim is filled first in another set, so that it shares its way with a stream that
+      // was filled first in its own set
+      for (int slot = 0; slot < 2; slot++) begin
+        int variant = 2 * round + slot;
+        bit same_set = variant[0];
+        bit [2:0] word = 3'(variant[1]);
+        bit stream_first = variant[2];
+        bit dirty = variant[3];
+        int port = 2 * slot + 1;
+        bit [27:0] victim, other, filler;
+        bank[slot] = (round + 2 * slot) % 4;
+        dirty_victim[slot] = dirty;
+        name[slot] = $sformatf("bank %0d, %s, word %0d, stream on the line filled %s, %s victim", bank[slot],
+                               either(same_set, "miss in the streamed set", "miss in another set"), word,
+                               either(stream_first, "first", "second"), either(dirty, "dirty", "clean"));
+        streamed[slot] = fresh(bank[slot], 3);
+        if (same_set) begin
+          victim = fresh(bank[slot], 3);
+          missing[slot] = fresh(bank[slot], 3);
+          if (!stream_first) void'(issue(port, dirty ? OP_ADD : OP_READ, victim, 4, 54'(variant + 1), 0, 0));
+          void'(issue(port, OP_READ, streamed[slot], 4, 0, 0, 0));
+          if (stream_first) void'(issue(port, dirty ? OP_ADD : OP_READ, victim, 4, 54'(variant + 1), 0, 0));
+          other = streamed[slot];
+        end else begin
+          filler = fresh(bank[slot], 3);
+          victim = fresh(bank[slot], 9);
+          other = fresh(bank[slot], 9);
+          missing[slot] = fresh(bank[slot], 9);
+          if (!stream_first) void'(issue(port, OP_READ, filler, 4, 0, 0, 0));
+          void'(issue(port, OP_READ, streamed[slot], 4, 0, 0, 0));
+          void'(issue(port, dirty ? OP_ADD : OP_READ, victim, 4, 54'(variant + 1), 0, 0));
+          void'(issue(port, OP_READ, other, 4, 0, 0, 0));
+        end
+        victims[slot] = victim;
+        others[slot] = other;
+      end
+      wait_answered("starvation lines");
+
+      // Recency is set by hits only: a hit on the other line leaves the victim least recently used
+      for (int slot = 0; slot < 2; slot++)
+        if (others[slot] != streamed[slot]) void'(issue(2 * slot + 1, OP_READ, others[slot], 5, 0, 0, 1));
+      wait_answered("starvation recency");
+
+      // One add a cycle from ports 0 and 2, and one miss from ports 1 and 3 once the streams run,
+      // with every fill returned 24 cycles after its request
+      controller.latency_min = 24;
+      controller.latency_max = 24;
+      start = soon(2);
+      length = STARVATION_LEAD + STARVATION_BOUND + STARVATION_TAIL + 10;
+      for (int slot = 0; slot < 2; slot++) begin
+        int variant = 2 * round + slot;
+        for (int i = 0; i < length; i++)
+          last[slot] = issue(2 * slot, OP_ADD, streamed[slot], 3'(variant[1]), 54'd1, start + i, 1);
+        miss[slot] = issue(2 * slot + 1, OP_ADD, missing[slot], 2, 54'(100 + variant), start + STARVATION_LEAD, 0);
+      end
+      wait_until(start - 1);
+      stalled_cycles[0] = 0;
+      stalled_cycles[2] = 0;
+      wait_until(start + STARVATION_LEAD + 1);
+      limit = miss[0].taken + STARVATION_BOUND;
+      if (miss[0].taken < 0 || miss[1].taken != miss[0].taken)
+        board.fail($sformatf("starvation: stimulus: misses taken at cycles %0d and %0d", miss[0].taken, miss[1].taken));
+      wait_until(limit);
+      for (int slot = 0; slot < 2; slot++)
+        if (!board.commands[miss[slot].id].answered)
+          board.fail($sformatf("starvation: %s: miss of port %0d taken at cycle %0d not answered by cycle %0d while port %0d streamed hits%s",
+                               name[slot], 2 * slot + 1, miss[slot].taken, limit, 2 * slot,
+                               board.fill_requested.exists(missing[slot])
+                               ? $sformatf(" (fill requested at cycle %0d)", board.fill_requested[missing[slot]][0])
+                               : string'(" (no fill request)")));
+      while (!drivers[0].idle() || !drivers[2].idle()) @(negedge clk);
+      stream_end = last[0].taken < last[1].taken ? last[0].taken : last[1].taken;
+      if (stream_end < limit + STARVATION_TAIL)
+        board.fail($sformatf("starvation: stimulus: a stream ended at cycle %0d, before cycle %0d", stream_end,
+                             limit + STARVATION_TAIL));
+
+      // Latency of each miss, and where a miss stands that the stream held back
+      wait_answered("starvation drain", 400);
+      for (int slot = 0; slot < 2; slot++) begin
+        command_record record = board.commands[miss[slot].id];
+        string stalls = $sformatf("stream of port %0d not taken in %0d of %0d cycles", 2 * slot,
+                                  stalled_cycles[2 * slot], last[slot].taken - start + 1);
+        if (record.answered) begin
+          int latency = int'(record.answered_at - record.taken);
+          if (latency > worst) worst = latency;
+          $display("starvation: %s: port %0d answered after %0d cycles%s, %s", name[slot], 2 * slot + 1, latency,
+                   record.answered_at > last[slot].taken ? $sformatf(" (after its stream ended at cycle %0d)", last[slot].taken) : string'(""),
+                   stalls);
+        end else begin
+          $display("starvation: %s: port %0d not answered by cycle %0d, %0d cycles after its stream ended, %s",
+                   name[slot], 2 * slot + 1, cycle, cycle - last[slot].taken, stalls);
+        end
+      end
+
+      // The victim was evicted, written back once if dirty, and the other lines stayed
+      controller.latency_min = 4;
+      controller.latency_max = 4;
+      if (board.outstanding == 0) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          int variant = 2 * round + slot;
+          if (writebacks_of(victims[slot]) != int'(dirty_victim[slot]))
+            board.fail($sformatf("starvation: %s: victim written back %0d times", name[slot], writebacks_of(victims[slot])));
+          void'(issue(2 * slot + 1, OP_READ, missing[slot], 2, 0, 0, 1));
+          void'(issue(2 * slot + 1, OP_READ, streamed[slot], 3'(variant[1]), 0, 0, 1));
+          void'(issue(2 * slot + 1, OP_READ, others[slot], 4, 0, 0, 1));
+          void'(issue(2 * slot + 1, OP_READ, victims[slot], 4, 0, 0, 0));
+        end
+        wait_answered("starvation read back");
+      end
+    end
+    $display("starvation: 16 cases done at cycle %0d, longest miss latency %0d cycles against a bound of %0d", cycle, worst,
+             STARVATION_BOUND);
+  endtask
+
+  // A meter after an add, byte add or masked write to its word must read the stamp that it
+  // left. Stamps and operands make the true and the stale stamp give different results.
+  task automatic run_stamp();
+    string names [8] = '{"add", "add carrying out of bit 31", "add near the stamp's end", "negative add borrowing from bit 32",
+                         "byte add", "byte add carrying out of bit 31", "masked write of bytes 0 to 3",
+                         "masked write of bytes 0 and 4"};
+    bit [27:0] line = fresh(2, 7);
+    int checked = 0;
+    watchdog_cycles = 12000;
+    load_line(line);
+
+    // Start late enough that no stamp below crosses zero by accident
+    wait_until(release_edge + 1100);
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int two_ports = 0; two_ports < 2; two_ports++)
+        for (int distance = 1; distance <= 5; distance++) begin
+          longint t = soon(2);
+          longint change_at = t + 3;
+          longint meter_at = change_at + distance;
+          bit [31:0] now = 32'(meter_at + TAG_STAGE - release_edge);
+          bit [31:0] stamp;
+          bit [31:0] tokens = 32'd100;
+          bit [2:0] opcode;
+          bit [53:0] operand;
+          bit [2:0] word = 3'(kind + distance);
+          int meter_port = two_ports ? 1 + distance % 3 : 0;
+          bit [63:0] original, changed, expected, stale, mixed;
+          bit [53:0] meter_operand_value;
+          bit conform, stale_conform, mixed_conform, ignored;
+          command_item change, meter;
+          bit [31:0] true_available, stale_available;
+
+          // Word before the change, and the change
+          case (kind)
+            0: begin stamp = now - 1000; opcode = OP_ADD; operand = 54'd300; end
+            1: begin stamp = 32'hFFFF_FF00; opcode = OP_ADD; operand = 54'(64'h100 + 64'(now - 700)); end
+            2: begin stamp = 32'hFFFF_F830; opcode = OP_ADD; operand = 54'd1000; end
+            3: begin stamp = 32'd200; opcode = OP_ADD; operand = 54'(-64'sd900); end
+            4: begin stamp = now - 1000; opcode = OP_BYTE_ADD; operand = 54'd300; end
+            5: begin stamp = 32'hFFFF_FFF5; opcode = OP_BYTE_ADD; operand = 54'(64'd11 + 64'(now - 700)); end
+            6: begin stamp = now - 1000; opcode = OP_WRITE; operand = write_operand(8'h0F, now - 700); end
+            default: begin stamp = now - 1000; opcode = OP_WRITE; operand = write_operand(8'h11, 32'h0000_00C4); end
+          endcase
+          original = {tokens, stamp};
+          changed = apply_command(command_t'(make_command(opcode, 0, line, word, operand)), original, 0, ignored);
+          if ((changed[63:32] != tokens) != (kind == 1 || kind == 3 || kind == 5 || kind == 7))
+            board.fail($sformatf("stamp: stimulus: %s at distance %0d %s the token half", names[kind], distance,
+                                 either(changed[63:32] != tokens, "changes", "keeps")));
+
+          // No refill shift and a large burst, with the length between the two results
+          true_available = changed[63:32] + (now - changed[31:0]);
+          stale_available = changed[63:32] + (now - stamp);
+          meter_operand_value = meter_operand(0, 32'hFFFF_0000,
+                                              16'((true_available >> 1) + (stale_available >> 1) > 65535 ? 65535
+                                                  : (true_available >> 1) + (stale_available >> 1)));
+          expected = apply_command(command_t'(make_command(OP_METER, 0, line, word, meter_operand_value)), changed, now,
+                                   conform);
+          stale = apply_command(command_t'(make_command(OP_METER, 0, line, word, meter_operand_value)), original, now,
+                                stale_conform);
+          mixed = apply_command(command_t'(make_command(OP_METER, 0, line, word, meter_operand_value)),
+                                {changed[63:32], stamp}, now, mixed_conform);
+          if (expected == stale || expected == mixed)
+            board.fail($sformatf("stamp: stimulus: %s at distance %0d gives the same meter result with the stale stamp",
+                                 names[kind], distance));
+
+          // Set the word, change it, then meter it
+          void'(issue(0, OP_WRITE, line, word, write_operand(8'h0F, stamp), t, 1, HIT_LATENCY));
+          void'(issue(0, OP_WRITE, line, word, write_operand(8'hF0, tokens), t + 1, 1, HIT_LATENCY));
+          change = issue(0, opcode, line, word, operand, change_at, 1, HIT_LATENCY);
+          meter = issue(meter_port, OP_METER, line, word, meter_operand_value, meter_at, 1, HIT_LATENCY);
+          wait_answered("stamp");
+          expect_taken(change, change_at, "stamp");
+          expect_taken(meter, meter_at, "stamp");
+          checked++;
+          if (board.commands[meter.id].data != expected || board.commands[meter.id].status[STATUS_CONFORM] != conform)
+            board.fail($sformatf("stamp: %s, meter %0d cycles later from port %0d: expected %016h conform %b, seen %016h conform %b (the stale stamp gives %016h conform %b)",
+                                 names[kind], distance, meter_port, expected, conform, board.commands[meter.id].data,
+                                 board.commands[meter.id].status[STATUS_CONFORM], mixed, mixed_conform));
+        end
+      $display("stamp: %s, then a meter 1 to 5 cycles later from the same and another port, done at cycle %0d",
+               names[kind], cycle);
+    end
+    $display("stamp: %0d meters checked", checked);
+  endtask
+
   initial begin
     bit [63:0] base_seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1421,6 +1876,9 @@ module menton_fsc_tb;
       "reset":    run_reset();
       "review":   run_review();
       "model":    run_model();
+      "handover": run_handover();
+      "starvation": run_starvation();
+      "stamp":    run_stamp();
       default:    board.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1429,7 +1887,8 @@ module menton_fsc_tb;
     begin
       int count, worst, late;
       board.hit_latency(0, cycle, count, worst, late);
-      $display("bench: %0d uncontended hits, longest %0d cycles", count, worst);
+      $display("bench: %0d uncontended hits, longest %0d cycles; late hits excused by a possible victim read or fill write: %0d, and %0d of the commands expected at the hit latency",
+               count, worst, board.held_excused_hits, board.held_excused_responses);
     end
     wait_cycles(40);
     if (trace_check && trace_index != reference_cycle.size())
