@@ -12,9 +12,9 @@ or run that covers it.
 Severity is one of three grades: breaks function, misses a requirement, or
 risks closure (the layout may not meet a target without the fix).
 
-None of the covering runs has been made yet. The protocol models are being
-written, and the testbench runs and run records named below are still to
-come, as the last column says. It will be updated as each run lands.
+The last column gives the state at the run record named in it. A finding
+stays open until a run shows it covered. The testbench runs are described in
+the testbench guide, and the link and bank models in their own guide.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,8 @@ come, as the last column says. It will be updated as each run lands.
        command a bank per cycle. The crossbar stays head-only.
      - workload run (``bank_mcmd_per_s``), hashed run (throughput reported
        without a target)
-     - to come
+     - passed: workload run at the first RTL release (``bank_mcmd_per_s``
+       898.7)
    * - R2
      - Way 0 holds clean line Z. A miss evicts way 0 in T with no writeback,
        while an add to Z that read the tag SRAM at the same edge sees Z valid,
@@ -50,9 +51,9 @@ come, as the last column says. It will be updated as each run lands.
        writes of the last two cycles are bypassed into T. A victim still
        being written by E or W (or, in the plan, by a replay in A or T)
        counts as dirty.
-     - bank pipeline model; misses run (clean victim with an add in flight,
+     - bank pipeline model; review run (clean victim with an add in flight,
        miss within three cycles of a replay)
-     - to come
+     - passed: bank model; review run
    * - R3
      - Lines P and Q pend in both ways of one set and a miss to R in that set
        stalls T. P's fill returns, but its replay needs A and T, which R and
@@ -63,10 +64,10 @@ come, as the last column says. It will be updated as each run lands.
      - T never holds a command. Admission from X2 to A is by credit,
        counting the commands in A and T. A miss to a set whose ways are both
        pending takes an entry that waits for a way.
-     - bank pipeline model at 2 entries and a queue depth of 1; misses run
+     - bank pipeline model at 2 entries and a queue depth of 1; pending run
        (one hot line filling its queue while its fill is held back, three
        misses to one set)
-     - to come
+     - passed: bank model; pending run
    * - R4
      - Port 0 has eight queued commands in each bank and the four fills
        return two cycles apart. The replays give up to four port-0
@@ -76,8 +77,8 @@ come, as the last column says. It will be updated as each run lands.
      - Commands entering A and replays each take a credit of their port's
        response buffer in their bank. A miss returns its credit in T and
        takes another on replay.
-     - misses run (replays from four banks to one port)
-     - to come
+     - pending run (replays from four banks to one port)
+     - passed: pending run
    * - R5
      - A fill requested before a reset returns after it with an ID that a
        new miss has reused, and is written as the wrong line. A reset between
@@ -91,7 +92,7 @@ come, as the last column says. It will be updated as each run lands.
      - link message model; reset run (reset between writeback beats, just
        after a fill request, in mid-traffic, a command in the first cycle
        after reset)
-     - to come
+     - passed: link model; reset run
    * - R6
      - A read of meter word M, then a meter on M one cycle later. The meter
        refilled only one cycle of tokens (101, below the length of 500, so
@@ -100,9 +101,9 @@ come, as the last column says. It will be updated as each run lands.
      - breaks function
      - For a forwarded word, T uses the stamp that the command in E will
        leave.
-     - forwarding run (read, add, masked write and meter followed by a
+     - forward run (read, add, masked write and meter followed by a
        meter at distances of one to three, against the reference model)
-     - to come
+     - passed: forward run
    * - R7
      - The saturating revision adds a carry out, a buffer to 64 bits and an
        OR on each bit after the adder: about 61 to 80 ps with derate against
@@ -115,7 +116,8 @@ come, as the last column says. It will be updated as each run lands.
        bit's result-select cell, or uses spare cells beside each ALU.
      - first synthesis (patch delay and cells); loop slack in every run
        record; trial of the saturating revision
-     - to come
+     - open: E01 measured +71 ps and 73 cells an ALU; the routed layout of
+       R01 keeps +40.1 ps into ``fwd_word_q``, short of 100 ps
    * - R8
      - With full scan, 27,000 flip-flops at 0.3645 um2 take 9,842 um2, 93%
        of the 10,600 um2 then planned for all cells. The core grows to about
@@ -126,7 +128,7 @@ come, as the last column says. It will be updated as each run lands.
        um). The queues take the flanks beside each SRAM group as well as the
        space below it.
      - first synthesis (scan-mapped area); first placement (density map)
-     - to come
+     - done: S01 (scan-mapped area), P01 (52% starting utilization)
    * - R9
      - At the fast corner a scan flop's clock to output (about 34 ps) is
        shorter than the SRAMs' 50 ps hold plus 8 ps of uncertainty. Balanced
@@ -136,7 +138,9 @@ come, as the last column says. It will be updated as each run lands.
      - The SRAM clock pins hang on the register tree about 40 ps ahead of
        the leaves that drive their inputs.
      - first clock tree (SRAM clock arrival, hold buffer count)
-     - to come
+     - open: R01 hangs the SRAM clocks 42 to 103 ps ahead (17 to 63 ps at
+       the fast corner), but hold repair still added 14,681 buffers, most
+       of them on scan links
    * - R10
      - A 6 um north strip gives about 250 horizontal tracks for 512 link
        nets that cross every column boundary near the top. The corridor
@@ -146,7 +150,8 @@ come, as the last column says. It will be updated as each run lands.
        upper SRAM pairs. The corridor uses the band and M6 over the lower
        pairs.
      - first global route (congestion map)
-     - to come
+     - passed: R01 global route, no overflow, congestion map in the
+       record
 
 Lesser points
 -------------
@@ -163,26 +168,81 @@ as part of a wider run.
      - Status
    * - Unknown opcodes and configuration on ports 1 to 3 pass through the
        bank as no-ops that allocate nothing.
-     - configuration run; random run
-     - to come
+     - config run; random runs
+     - passed
    * - Every clock gate's enable includes the synchronous reset.
      - reset run (reset in mid-traffic, then a command in the first cycle)
-     - to come
+     - passed
    * - The registers of the reserved status bit are kept through synthesis.
      - first synthesis (register count of the bit); trial of the saturating
        revision
-     - to come
+     - done: S01, E01
    * - The sustained workload states its miss rate, since each queued command
        passes the pipeline twice.
      - workload run
-     - to come
+     - passed: 0.16% in the measured window
    * - The sizing parameter ``UQ_DEPTH`` is set before the first RTL release,
        whose trace becomes the reference.
      - first synthesis; workload run at the first release
-     - to come
+     - done: ``UQ_DEPTH`` = 4 (S01), trace of release e4af3f3
    * - Logic budgets of about 930 ps between flip-flops and 760 ps in T.
      - first synthesis and every later run record (loop slack, T paths)
-     - to come
+     - open: see R7
 
 The findings run holds one case for each bench case named above and one for
 each counterexample of the protocol models.
+
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three cases,
+worked on paper. Each now has a directed testbench run. Two of them held for
+the plan as it then stood, and they are entered here. The third, a meter
+right behind an add to its word, did not: the plan already takes the low half
+of the add's sum as the forwarded stamp, and the stamp run checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 13 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - Both ways of a set are pending and a third miss waits for a way. The
+       first entry's line is filled clean and one add stays in its queue.
+       If the entry were freed as soon as its queue is empty, while the add
+       is still in T, the waiting entry would take the way before the add
+       sets the dirty bit. No writeback would be queued, and the waiting
+       entry's fill would overwrite the add.
+     - breaks function
+     - The entry is freed only when its last replay has left T, and a
+       waiting entry takes the way at that edge ahead of any new miss. The
+       RTL already did this; the plan's text now says so.
+     - handover run (275 points: C's arrival 0 to 12 cycles before and 2
+       to 15 cycles after A's fill, C a read or an add, both fill orders,
+       every bank)
+     - passed; the ports cannot show that C chose its way while A's replay
+       was still in flight, only that A's update survived
+   * - S2
+     - One port sends a hit to word 0 of a line every cycle. Every such hit
+       reads the even SRAM of both ways, so a dirty victim's even words never
+       find a free read port, and neither its writeback nor the fill request
+       behind it can leave. A miss from another port is never answered while
+       the stream lasts. Hits that write one way and parity block a fill's
+       writes in the same way.
+     - breaks function
+     - A fill write or victim read that has found no free port for 16
+       cycles holds the bank's admission for one cycle, which frees every
+       read port at once and every write port three edges later. The
+       interface names this a held cycle. The workload never reaches the
+       limit, so its trace is unchanged.
+     - starvation run (streams to an even and an odd word, victim dirty
+       and clean, fill into the streamed way and the other)
+     - fixed: failed before the held cycle (answered 1,666 cycles late),
+       now answered within 216 cycles. The bank model has no held cycle
+       and checks no starvation
