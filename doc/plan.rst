@@ -588,8 +588,9 @@ Scan
 
 The flip-flops are swapped for mux-D scan flops after the floorplan. They form
 16 chains of about 1,700 each (27,000 / 16, estimate), from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge. The chains are stitched by location within
-each region after the first global placement, about three chains to a bank
+``scan_out[i]`` on the south edge. The chains are stitched by location, preferring
+a flip-flop on the same clock net as the last, after the first global
+placement, about three chains to a bank
 column and the rest in the strips. A shift load takes about 1,700 cycles, or 17
 us at 100 MHz. ``scan_en`` drives the flops' scan enables and the clock gates'
 test enables through a buffer tree of its own, timed in ``shift``. The SRAMs

@@ -57,43 +57,43 @@ proc slice_order {items} {
     [serpentine [lrange $items $half end] 0]]
 }
 
-# Order a slice's flip-flops group by group, where a group shares one clock
-# net. Links inside a group see only the skew of one leaf of the clock tree,
-# while a link between two gated branches can need several hold buffers.
-# Groups follow the slice order of their centres, and each group runs in
-# the direction that the slice order gives its members.
+# Order a slice's flip-flops nearest first from its south west corner, where
+# a flip-flop on another clock net than the last one counts SCAN_CLOCK_PENALTY
+# um farther. A link between two clock nets can need several hold buffers,
+# while one inside a group sees only the skew of one branch of the tree; the
+# penalty keeps the chain within a group unless that costs more wire.
 proc clock_group_order {items} {
-  set groups [dict create]
+  set penalty $::env(SCAN_CLOCK_PENALTY)
+  set keyed {}
+  set x inf
+  set y inf
   foreach item $items {
-    set clock_net [[[lindex $item 2] findITerm CLK] getNet]
-    dict lappend groups [$clock_net getName] $item
+    lassign $item item_x item_y inst
+    lappend keyed [list $item_x $item_y [[[$inst findITerm CLK] getNet] getName] $item]
+    set x [expr {min($x, $item_x)}]
+    set y [expr {min($y, $item_y)}]
   }
-  set centres {}
-  dict for {name members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 0]}]
-      set y [expr {$y + [lindex $member 1]}]
-    }
-    set count [llength $members]
-    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
-  }
-  set rank [dict create]
-  set position 0
-  foreach item [slice_order $items] {
-    dict set rank [lindex $item 2] $position
-    incr position
-  }
+  set clock ""
   set result {}
-  foreach centre [slice_order $centres] {
-    set members {}
-    foreach member [dict get $groups [lindex $centre 2]] {
-      lappend members [list [dict get $rank [lindex $member 2]] $member]
+  while {[llength $keyed] > 0} {
+    set best 0
+    set best_cost inf
+    set index 0
+    foreach entry $keyed {
+      lassign $entry item_x item_y item_clock
+      set cost [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$item_clock ne $clock} {
+        set cost [expr {$cost + $penalty}]
+      }
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
     }
-    foreach entry [lsort -integer -index 0 $members] {
-      lappend result [lindex $entry 1]
-    }
+    lassign [lindex $keyed $best] x y clock item
+    lappend result $item
+    set keyed [lreplace $keyed $best $best]
   }
   return $result
 }

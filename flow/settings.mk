@@ -42,12 +42,15 @@ export PDN_M7_PITCH     ?= 10.8
 export PDN_M8_PITCH     ?= 10.8
 export PDN_M9_PITCH     ?= 10.8
 export PDN_SRAM_M5_PITCH ?= 2.16
+export PDN_TAG_SRAM      ?= fakeregfile_32x46
+export PDN_TAG_M5_PITCH  ?= 0.72
 
 # Scan
 export SCAN_CHAINS      ?= 16
 export SCAN_ENABLE      ?= scan_en
 export SCAN_BUFFER      ?= BUFx4_ASAP7_75t_L
 export SCAN_TREE_FANOUT ?= 32
+export SCAN_CLOCK_PENALTY ?= 12
 
 # Placement
 export PLACE_DENSITY    ?= 0.62
