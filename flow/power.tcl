@@ -34,7 +34,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 supply pins with M5 straps over each macro
+# Join the tag SRAMs' M4 supply pins with M5 straps at a finer pitch. A tag
+# SRAM is 6 um wide, so the data SRAMs' pitch gave it one strap of each net,
+# and the sign-off drop of R01 (2.14%) sat on that strap's vias to M6.
+define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells $::env(PDN_TAG_SRAM) -halo 0.3
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_TAG_M5_PITCH) -offset 0.3
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
+
+# Join the data SRAMs' M4 supply pins with M5 straps over each macro
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 0.3
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
