@@ -12,7 +12,7 @@ import time
 CHAINS = 16
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*([^()]*?)\s*\)")
-CHAIN_LINE = re.compile(r"^chain (\d+): (\d+) flip-flops, (\S+) to (\S+)\s*$")
+CHAIN_LINE = re.compile(r"^chain (\d+): (\d+) flip-flops, (?:\d+ links between clock nets, )?(\S+) to (\S+)\s*$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -56,8 +56,10 @@ class Netlist:
     def scan_flops(self):
         return [name for name, (master, _, _) in self.instances.items() if SCAN_FLOP.match(master)]
 
-    # Follow a net through buffers and inverters to the next scan input or a scan output port
-    def next_link(self, net, depth=8):
+    # Follow a net through buffers and inverters to the next scan input or a
+    # scan output port. A link that starts on a functional net, such as the
+    # retimed reset, can sit deep in that net's buffer tree.
+    def next_link(self, net, depth=32):
         found = []
         pending = [(net, 0, 0)]
         seen = set()
@@ -73,7 +75,8 @@ class Netlist:
                 master, pins, _ = self.instances[instance]
                 if pin == "SI" and SCAN_FLOP.match(master):
                     found.append(("flop", instance, inversions))
-                elif pin == "A" and level < depth and "Y" in pins:
+                elif (pin == "A" and level < depth and "Y" in pins
+                      and (BUFFER.match(master) or INVERTER.match(master))):
                     step = 1 if INVERTER.match(master) else 0
                     pending.append((pins["Y"], inversions + step, level + 1))
         return found

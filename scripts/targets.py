@@ -11,6 +11,7 @@ UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 0.5
 SLVT_SHARE = 25.0
 HIT_LATENCY = 9
+FORWARD_RESERVE = 100.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
@@ -94,10 +95,12 @@ def hit_latency(path, sources):
     return f"{value} cycles", int(value) <= HIT_LATENCY
 
 
-def loop_slack(path, loop, sources):
+def loop_slack(path, loop, sources, layout_dir):
     text = read(path)
     newer_than(path, sources)
     stage = one(r"^Worst setup slack in ps at (\S+)\s*$", text, path, "the loop table title")
+    if layout_dir:
+        stage_report(path, layout_dir, stage)
     row = one(r"^" + re.escape(loop) + r"\s+(?!loop\b)(.*?)\s*$", text, path, f"the {loop} loop's row")
     values = row.split()
     if len(values) != 5 or not all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in values):
@@ -107,6 +110,22 @@ def loop_slack(path, loop, sources):
     if worst != min(banks):
         raise Unmet(f"{loop} loop worst {worst} in {path} is not the least of the banks {banks}")
     return f"{worst:+.1f} ps at {stage}", worst >= 0.0
+
+
+def stage_report(path, layout_dir, stage):
+    database = os.path.join(layout_dir, f"{stage}.odb")
+    if not os.path.exists(database):
+        raise Unmet(f"no database {database} for the report {path}")
+    newer_than(path, [database])
+
+
+def routed_loop_slack(path, loop, layout_dir, minimum):
+    text = read(path)
+    if layout_dir:
+        stage_report(path, layout_dir, "7_droute")
+    value = one(r"^" + re.escape(loop) + r" loop: worst setup slack (-?[\d.]+) ps\s*$", text, path,
+                f"the {loop} loop's slack")
+    return f"{float(value):+.1f} ps at 7_droute", float(value) >= minimum
 
 
 def trace_match(path):
@@ -128,6 +147,8 @@ def main():
     parser.add_argument("--layout-input", nargs="*", default=[], help="files the layout's logs and netlist must be newer than")
     parser.add_argument("--loop-report", required=True, help="log of the loop slack report")
     parser.add_argument("--trace-log", required=True, help="output of the trace match")
+    parser.add_argument("--routed-summary", required=True, help="summary of the detailed route stage")
+    parser.add_argument("--layout-dir", default="", help="folder of the stage databases that the reports must be newer than")
     args = parser.parse_args()
 
     checks = [
@@ -138,9 +159,13 @@ def main():
         ("hit latency", f"at most {HIT_LATENCY} cycles", args.workload_log,
          lambda: hit_latency(args.workload_log, args.sources)),
         ("forward loop slack", "at least 0 ps", args.loop_report,
-         lambda: loop_slack(args.loop_report, "forward", args.layout_input)),
+         lambda: loop_slack(args.loop_report, "forward", args.layout_input, args.layout_dir)),
         ("pending-miss loop slack", "at least 0 ps", args.loop_report,
-         lambda: loop_slack(args.loop_report, "pending-miss", args.layout_input)),
+         lambda: loop_slack(args.loop_report, "pending-miss", args.layout_input, args.layout_dir)),
+        ("forward loop routed", f"at least {FORWARD_RESERVE:.0f} ps", args.routed_summary,
+         lambda: routed_loop_slack(args.routed_summary, "forward", args.layout_dir, FORWARD_RESERVE)),
+        ("pending-miss routed", "at least 0 ps", args.routed_summary,
+         lambda: routed_loop_slack(args.routed_summary, "pending-miss", args.layout_dir, 0.0)),
         ("trace match", "PASS", args.trace_log,
          lambda: trace_match(args.trace_log)),
     ]
