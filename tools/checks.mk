@@ -61,12 +61,13 @@ netlist-reset: $(CHECKS_FLAVOURS)
 
 # Targets that the sign-off does not measure
 TARGETS_LAYOUT  ?= $(LAYOUT_DIR)
-TARGETS_NETLIST ?= $(TARGETS_LAYOUT)/4_3_dplace.v
+TARGETS_NETLIST ?= $(TARGETS_LAYOUT)/final.v
 TARGETS_TRACE   ?= $(CHECKS_DIR)/trace_match.log
 TARGETS_ARGS     = --floorplan-log $(TARGETS_LAYOUT)/logs/1_floorplan.log --netlist $(TARGETS_NETLIST) \
 	--macros $(LAYOUT_MACROS) --workload-log $(BENCH_DIR)/runs/workload-1.log \
 	--sources $(BENCH_DESIGN) $(BENCH_FILES) --loop-report $(TARGETS_LAYOUT)/logs/5_loop_slack.log \
-	--trace-log $(TARGETS_TRACE) --layout-input $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	--trace-log $(TARGETS_TRACE) --layout-input $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
+	--routed-summary $(TARGETS_LAYOUT)/reports/7_droute.summary.txt --layout-dir $(TARGETS_LAYOUT)
 
 # The trace match runs first and its output is judged with the other reports
 targets:
@@ -79,10 +80,11 @@ targets:
 CHECKS_BAD_DIR  := $(CHECKS_DIR)/bad
 TARGETS_BAD_ARGS = --floorplan-log tests/cases/targets_bad_floorplan.log --netlist tests/cases/targets_bad_netlist.v \
 	--macros $(LAYOUT_MACROS) --workload-log tests/cases/targets_bad_workload.log \
-	--loop-report tests/cases/targets_bad_loop_slack.log --trace-log tests/cases/targets_bad_trace.log
+	--loop-report tests/cases/targets_bad_loop_slack.log --trace-log tests/cases/targets_bad_trace.log \
+	--routed-summary tests/cases/targets_bad_routed_summary.txt
 TARGETS_MISSING_ARGS = --floorplan-log $(CHECKS_BAD_DIR)/missing/1_floorplan.log --netlist $(CHECKS_BAD_DIR)/missing/4_3_dplace.v \
 	--workload-log $(CHECKS_BAD_DIR)/missing/workload-1.log --loop-report $(CHECKS_BAD_DIR)/missing/5_loop_slack.log \
-	--trace-log $(CHECKS_BAD_DIR)/missing/trace_match.log
+	--trace-log $(CHECKS_BAD_DIR)/missing/trace_match.log --routed-summary $(CHECKS_BAD_DIR)/missing/7_droute.summary.txt
 
 checks-fail-on-bad-inputs: $(CHECKS_FLAVOURS)
 	@rm -rf $(CHECKS_BAD_DIR) && mkdir -p $(CHECKS_BAD_DIR)
@@ -104,7 +106,7 @@ checks-fail-on-bad-inputs: $(CHECKS_FLAVOURS)
 		echo "checks: targets-$$case"; \
 		python3 scripts/targets.py $$args > $(CHECKS_BAD_DIR)/targets-$$case.log 2>&1; status=$$?; \
 		grep -E "FAIL|^targets: [0-9]" $(CHECKS_BAD_DIR)/targets-$$case.log | sed 's/^/checks:   /'; \
-		if [ $$status -ne 0 ] && grep -q "^targets: 0 of 6 pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
+		if [ $$status -ne 0 ] && grep -q "^targets: 0 of 8 pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
 			echo "checks: targets-$$case fails on every target, as it must"; \
 		else \
 			echo "checks: targets-$$case did not fail on every target (exit $$status)"; failed=1; \
