@@ -84,41 +84,72 @@ spent by the clock tree and hold repairs, which keep no margin of their own.
 Whole sign-off run
 ------------------
 
-The run was started on the layout of ``build/main`` with ``-j 4``, beside a
-partial run of another layout, and took over an hour. These are its lines
-for the checks that had reported when this record was committed:
+The whole run was made twice on this layout. The first, with ``-j 4`` beside
+another layout's partial run, was stopped after an hour with half of the
+checks reported. The second (``signoff run signoff/menton_fsc.toml -D
+layout=build/main/layout -D synthesis=build/main/synth -j 6 --record``) ran
+alone and finished in 1 h 23 min, with 21.7 GB of peak memory. Its lines,
+with the notes left out:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 87 s
-   PASS  design       14 of 14 items passed, 88 s
-   PASS  structure    6 of 6 items passed, 122 s
+   PASS  size         2 of 2 items passed, 81 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 372 s
-   PASS  bench        14 of 14 items passed, 463 s
-   PASS  grid         7 of 7 items passed, 469 s
-   PASS  crossings    2 of 2 items passed, 583 s
-   PASS  equiv        6 of 6 items passed, 1173 s
-   PASS  coverage     3 of 3 items passed, 1295 s
-   PASS  rtl          6 of 6 items passed, 1303 s
-   PASS  lvs          7 of 7 items passed, 1944 s
-   PASS  macros       11 of 11 items passed, 2530 s
-   PASS  power        3 of 3 items passed, 3383 s
-   PASS  electrical   13 of 13 items passed, 3418 s
-   PASS  parasitics   3 of 3 items passed, 3428 s
-   PASS  corners      11 of 11 items passed, 3439 s
-   PASS  slack        36 of 36 items passed, 3440 s
-           note: paths that touch fakeregfile_128x64, fakeregfile_32x46 are
-           estimates: the timing views are typical only
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  structure    6 of 6 items passed, 124 s
+   PASS  placement    4 of 4 items passed, 151 s
+   PASS  bench        14 of 14 items passed, 225 s
+   PASS  coverage     3 of 3 items passed, 326 s
+   PASS  crossings    2 of 2 items passed, 481 s
+   PASS  equiv        6 of 6 items passed, 552 s
+   PASS  lvs          7 of 7 items passed, 1141 s
+   PASS  rtl          6 of 6 items passed, 1715 s
+   PASS  power        3 of 3 items passed, 1916 s
+   PASS  grid         7 of 7 items passed, 1920 s
+   FAIL  gatesim      22 of 23 items passed, 1924 s
+           fail pending/*: nothing fails under the pending row menton_fsc:gatesim: remove the row
+   PASS  electrical   13 of 13 items passed, 2042 s
+   PASS  parasitics   3 of 3 items passed, 2046 s
+   PASS  corners      11 of 11 items passed, 2055 s
+   PASS  slack        36 of 36 items passed, 2056 s
+   PASS  macros       11 of 11 items passed, 2206 s
+   OPEN  ir           0 of 2 items passed, 2874 s
+           fail drop/VDD: 2.144 % (at most 2), 15 mV at u_bank_2.u_tag.u_sram_tag.u_macro (160.45, 97.104)
+           fail drop/VSS: 2.1541 % (at most 2), 15.1 mV at u_bank_0.u_tag.u_sram_tag.u_macro (40.948, 96.336)
+   FAIL  routing      6 of 7 items passed, 4050 s
+           fail pending/*: nothing fails under the pending row menton_fsc:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 4116 s
+           fail pending/*: nothing fails under the pending row menton_fsc:drc: remove the row
+   PASS  mutants      2 of 2 items passed, 4344 s
+   PASS  exceptions   3 of 3 items passed, 4956 s
+   PASS  constrained  19 of 19 items passed, 4959 s
+   FAIL  clocks       10 of 11 items passed, 4959 s
+           fail pending/*: nothing fails under the pending row menton_fsc:clocks: remove the row
+   PASS  sdc          20 of 20 items passed, 4961 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row menton_fsc:record: remove the row
+   SIGNOFF FAIL menton_fsc (not signed off): 23 passed; failed: gatesim, routing, drc, clocks, record; open: ir
 
-Setup, hold, recovery, removal, gating and pulse width pass in both modes
-at every corner. Power and IR drop rest on the SRAMs' Liberty and the
-specification's macro power, so they are estimates.
+One class of the design fails: static IR drop, 2.14% on VDD and 2.15% on
+VSS against 2%, at the tag SRAMs. Everything else that the command judges
+passes, in both modes at every corner: setup +37.5 ps and hold +4.4 ps by
+its own extraction, DRC with no marker outside the 14 rules that stock
+blocks break too (on 92 of 459 windows, as the deck samples), routing,
+clocks, LVS by connectivity, mutants and coverage. The five checks marked
+FAIL fail only on the pending list: their rows said "not judged yet", and
+the command fails a row under which nothing fails. The figures went to
+``runs/signoff.csv`` with ``--record``.
 
-Not reported when this record was committed: gatesim, mutants, routing,
-ir, drc, clocks, sdc, constrained, exceptions, goals and record. The run's
-figures were therefore not written to ``runs/signoff.csv``, and these checks
-stand in ``signoff/pending`` until a whole run reports them.
+The drop sits on the tag SRAMs' supply straps. A tag SRAM is 6 um wide, so
+the M5 straps of the SRAM grid (2.16 um pitch) gave it one strap of each net,
+and the macro's 1.4 mA came up through that strap's three vias to the M6
+straps (about 1.2 mA in the busiest). The data SRAMs, three times as wide,
+dropped about 1% with twice the power. The fix, finer straps over the tag
+SRAMs, went into run R02. The flow's own drop estimate (0.95%) had missed it,
+so it is not a stand-in for the sign-off figure.
+
+Power and IR drop rest on the SRAMs' Liberty and the specification's macro
+power, and timing on the SRAMs' typical views, as the command notes.
