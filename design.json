@@ -54,9 +54,7 @@
       "+test=reset +seed=1",
       "+test=review +seed=1",
       "+test=model +seed=1",
-      "+test=handover +seed=1",
-      "+test=starvation +seed=1",
-      "+test=stamp +seed=1"
+      "+test=second_review +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

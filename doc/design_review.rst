@@ -200,7 +200,8 @@ A second reading of the plan against the requirements gave three cases,
 worked on paper. Each now has a directed testbench run. Two of them held for
 the plan as it then stood, and they are entered here. The third, a meter
 right behind an add to its word, did not: the plan already takes the low half
-of the add's sum as the forwarded stamp, and the stamp run checks it.
+of the add's sum as the forwarded stamp, and the stamp part of the
+second_review run checks it.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,7 @@ of the add's sum as the forwarded stamp, and the stamp run checks it.
      - The entry is freed only when its last replay has left T, and a
        waiting entry takes the way at that edge ahead of any new miss. The
        RTL already did this; the plan's text now says so.
-     - handover run (275 points: C's arrival 0 to 12 cycles before and 2
+     - second_review run, handover part (275 points: C's arrival 0 to 12 cycles before and 2
        to 15 cycles after A's fill, C a read or an add, both fill orders,
        every bank)
      - passed; the ports cannot show that C chose its way while A's replay
@@ -241,7 +242,7 @@ of the add's sum as the forwarded stamp, and the stamp run checks it.
        read port at once and every write port three edges later. The
        interface names this a held cycle. The workload never reaches the
        limit, so its trace is unchanged.
-     - starvation run (streams to an even and an odd word, victim dirty
+     - second_review run, starvation part (streams to an even and an odd word, victim dirty
        and clean, fill into the streamed way and the other)
      - fixed: failed before the held cycle (answered 1,666 cycles late),
        now answered within 216 cycles. The bank model has no held cycle

@@ -1405,6 +1405,15 @@ module menton_fsc_tb;
     int delay;
   } handover_point;
 
+  // The second plan review's three cases in one run, each part with its own watchdog
+  task automatic run_second_review();
+    run_handover();
+    wait_quiet("handover part");
+    run_starvation();
+    wait_quiet("starvation part");
+    run_stamp();
+  endtask
+
   task automatic run_handover();
     string queue_names [4] = '{"one add", "an add and a second add", "a masked write", "a byte add"};
     string group_names [5] = '{"one add in A's queue", "an add and a second add in A's queue",
@@ -1418,7 +1427,7 @@ module menton_fsc_tb;
     int set_index = 0;
     int rounds = 0;
     int done = 0;
-    watchdog_cycles = 24000;
+    watchdog_cycles = cycle + 24000;
     controller.latency_min = 1;
     controller.latency_max = 1;
 
@@ -1614,7 +1623,7 @@ module menton_fsc_tb;
 
   task automatic run_starvation();
     int worst = 0;
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     controller.ready_percent = 100;
     for (int round = 0; round < 8; round++) begin
       bit [27:0] streamed [2];
@@ -1760,7 +1769,7 @@ module menton_fsc_tb;
                          "masked write of bytes 0 and 4"};
     bit [27:0] line = fresh(2, 7);
     int checked = 0;
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycle + 12000;
     load_line(line);
 
     // Start late enough that no stamp below crosses zero by accident
@@ -1876,6 +1885,7 @@ module menton_fsc_tb;
       "reset":    run_reset();
       "review":   run_review();
       "model":    run_model();
+      "second_review": run_second_review();
       "handover": run_handover();
       "starvation": run_starvation();
       "stamp":    run_stamp();
