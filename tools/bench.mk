@@ -10,7 +10,7 @@ BENCH_PERIOD_NS ?= 1.111
 
 # Runs as test,seed; each becomes "+test=TEST +seed=SEED"
 BENCH_RUNS      := workload,1 hashed,1 random,1 random,2 random,3 forward,1 pending,1 config,1 reset,1 review,1 model,1 \
-                   handover,1 starvation,1 stamp,1
+                   second_review,1
 
 # The kit ships a Verilog model of the clock gate only in its RVT flavour, and the
 # LVT cell behaves the same, so the model is taken from the kit at build time and renamed.
