@@ -137,10 +137,11 @@ $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
 clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
 	LAYOUT_STAGE=5_2_cts $(call layout_run,tests/cases/clock_report_bad.tcl,$(LAYOUT_LOGS)/test_clock_report_bad.log)
 
-# Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
+# Whole sign-off from the sources: the bench, the layout to GDS with its
+# placement reports, the sign-off command, then the project's own checks
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
-signoff: final
+signoff: bench place final
 	status=0; \
 	signoff run signoff/menton_fsc.toml -D layout=$(LAYOUT_DIR) -D synthesis=$(SYNTH_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) scan-flush netlist-reset targets || status=1; \
