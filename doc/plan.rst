@@ -1063,3 +1063,8 @@ later change to the RTL needs a reason from a report, a review or a failing
 test, must match the reference trace cycle for cycle, and is recorded in the
 run records with that reason. The saturating revision is not an RTL change of
 the base: it is a patch applied to a copy.
+
+One change has been made since. The held cycle of a starved fill write or
+victim read (commit 5c7a2ae) answers the starvation case of the second plan
+review, whose bench part failed on the released RTL. The workload run still
+matches the reference trace cycle for cycle, and run R02 carries the change.

@@ -81,6 +81,18 @@ unless marked. Records of the runs are beside this file.
      - 43,171 (core)
      - +40.1
      - +136.1
+   * - `R02 <r02_second_route.rst>`_
+     - 775b15c
+     - routed GDS and the whole sign-off run, with the held cycle
+     - 96,154 placed before the tree, 7,339 hold buffers added
+     - +17.0
+     - 0
+     - +7.1 (fast)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - +217.7
+     - +146.8
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -102,6 +102,66 @@ Still open after this run: bank 3's registers stay mostly outside their
 column (14% inside, against 67% for bank 0), because the response buffers
 fill the east strip and spill into it.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/menton_fsc.toml -D layout=build/r02/layout -D
+synthesis=build/r02/synth -j 8 --record`` ran alone and finished in 1 h 22
+min with 22.6 GB of peak memory. A first attempt stopped at the design check,
+because the bench then had 14 runs and the command takes at most 12; the
+three directed runs of the second plan review became one run before this
+one. Its lines, with the notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  structure    6 of 6 items passed, 113 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 206 s
+   PASS  placement    4 of 4 items passed, 269 s
+   PASS  coverage     3 of 3 items passed, 378 s
+   PASS  crossings    2 of 2 items passed, 454 s
+   PASS  equiv        6 of 6 items passed, 678 s
+   PASS  grid         7 of 7 items passed, 920 s
+   PASS  lvs          7 of 7 items passed, 1292 s
+   PASS  gatesim      24 of 24 items passed, 1596 s
+   PASS  rtl          6 of 6 items passed, 1606 s
+   PASS  macros       11 of 11 items passed, 1913 s
+   PASS  electrical   13 of 13 items passed, 2207 s
+   PASS  parasitics   3 of 3 items passed, 2207 s
+   PASS  corners      11 of 11 items passed, 2218 s
+   PASS  slack        36 of 36 items passed, 2220 s
+   PASS  power        3 of 3 items passed, 2494 s
+   PASS  mutants      2 of 2 items passed, 2561 s
+   PASS  drc          3 of 3 items passed, 3007 s
+   PASS  ir           2 of 2 items passed, 3176 s
+   PASS  routing      6 of 6 items passed, 3435 s
+   PASS  exceptions   3 of 3 items passed, 4850 s
+   PASS  constrained  19 of 19 items passed, 4852 s
+   PASS  clocks       10 of 10 items passed, 4853 s
+   PASS  sdc          20 of 20 items passed, 4855 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS menton_fsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack +26.1 ps and hold slack
++6.9 ps over both modes and every corner, 135,316 timed endpoints, 1.0635 m
+of wire, 162.9 mW on the workload's activity. The static drop is 1.79% on
+VDD and 1.68% on VSS, both at a tag SRAM, against R01's 2.14% and 2.15%.
+
+The notes that qualify the pass: the SRAMs' timing views are typical only,
+so paths that touch them are estimates, and their power is what Liberty and
+the specification's macro power give. LVS traces the GDS's metal and vias to
+the cells' pins, with the SRAMs as black boxes, since the kit has no LVS
+deck. DRC ran on 92 of the die's 459 windows, and 86,600 markers lie in 15
+rules that stock blocks break too, which the command does not judge. The
+mutation check passed with seven survivors it lists. One of them lies in the
+held cycle (a replay that ignores it), and no run had a replay waiting in a
+held cycle; it is taken up by the bench.
+
 .. figure:: pictures/r02_congestion.png
 
    Routing congestion after global routing, R02.
