@@ -1,6 +1,7 @@
 # Router invocation
 
-LAYOUT_THREADS ?= 8
+# Six threads, the count that run R02 was made with; results repeat exactly only at a fixed count
+LAYOUT_THREADS ?= 6
 ROUTER         := laypnr
 ROUTER_FLAGS   := -no_splash -threads $(LAYOUT_THREADS) -exit
 

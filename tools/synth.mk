@@ -2,7 +2,8 @@
 
 SYNTH_TOP ?= menton_fsc
 SYNTH_DIR ?= build/synth
-SYNTH_THREADS ?= 8
+# Six threads, as for run R02
+SYNTH_THREADS ?= 6
 SYNTH_RTL ?= $(sort $(wildcard rtl/*.v))
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_VT ?= LVT RVT SLVT
