@@ -102,6 +102,11 @@ Still open after this run: bank 3's registers stay mostly outside their
 column (14% inside, against 67% for bank 0), because the response buffers
 fill the east strip and spill into it.
 
+A rebuild from empty folders at commit 4ee2303 (``make final`` with
+``SYNTH_DIR`` and ``LAYOUT_DIR`` elsewhere, six threads by default) gave the
+same netlist and, apart from dates, the same DEF at every stage from
+placement to the final one, so the committed flow rebuilds this layout.
+
 Whole sign-off run
 ------------------
 
