@@ -84,3 +84,6 @@ export GDS_LEFS          ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export GDS_CELLS         ?= $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY   ?= fakeregfile_.*
+
+# Hand-off views
+export HANDOFF_PERIOD    ?= 1111
