@@ -1405,13 +1405,15 @@ module menton_fsc_tb;
     int delay;
   } handover_point;
 
-  // The second plan review's three cases in one run, each part with its own watchdog
+  // The second plan review's cases in one run, each part with its own watchdog
   task automatic run_second_review();
     run_handover();
     wait_quiet("handover part");
     run_starvation();
     wait_quiet("starvation part");
     run_stamp();
+    wait_quiet("stamp part");
+    run_held_replay();
   endtask
 
   task automatic run_handover();
@@ -1846,6 +1848,171 @@ module menton_fsc_tb;
     $display("stamp: %0d meters checked", checked);
   endtask
 
+  // A held cycle holds back a waiting replay as well as a new command. In one bank a stream of
+  // adds to an even word of line S starves the read of a dirty victim V, whose miss M arrives
+  // 20 cycles into the stream, and line P in V's way waits for its fill. The reference case
+  // keeps the stream on S. The other case is the same until shortly after P's fill is let go,
+  // then sends adds to even words of P from three ports, which join P's queue and keep it
+  // replaying through V's read. Both cases see the same fill at the same time, and every held
+  // cycle gives V a port in both, so V's writeback may not leave later than in the reference.
+  localparam int HELD_REPLAY_LEAD = 20;
+  localparam int HELD_REPLAY_STREAM = 200;
+  localparam int HELD_REPLAY_ADDS = 96;
+
+  typedef struct {
+    longint writeback;
+    longint miss_latency;
+    longint fill;
+    int     replays;
+    longint last_replay;
+    string  gaps;
+    int     held;
+  } held_replay_result;
+
+  // One case after a reset. A negative switch delay keeps the stream on S.
+  task automatic held_replay_case(int bank, bit [27:0] lines [6], int release_delay, int queued, int switch_delay,
+                                  output held_replay_result result);
+    bit [27:0] filler = lines[0];
+    bit [27:0] streamed = lines[1];
+    bit [27:0] victim = lines[2];
+    bit [27:0] other = lines[3];
+    bit [27:0] missing = lines[4];
+    bit [27:0] pending = lines[5];
+    command_item stream [$];
+    command_item adds [$];
+    command_item waiting [$];
+    command_item miss;
+    longint start, writeback_at;
+    int stream_length;
+    string what = $sformatf("held_replay: bank %0d, P let go %0d cycles after M with %0d queued, %s", bank, release_delay,
+                            queued, switch_delay < 0 ? "stream kept on S"
+                                                     : $sformatf("adds to P from %0d cycles after its release", switch_delay));
+
+    // Start from empty sets, so that the first line filled in a set takes the same way each time
+    if (board.outstanding == 0) wait_quiet("held_replay before a reset");
+    check_hit_latency("held_replay");
+    reset_block(3);
+    controller.latency_min = 4;
+    controller.latency_max = 4;
+
+    // Put S in the second way of its set, and V dirty and least recently used in the first way of another
+    void'(issue(1, OP_READ, filler, 4, 0, 0, 0));
+    void'(issue(1, OP_READ, streamed, 4, 0, 0, 0));
+    void'(issue(1, OP_ADD, victim, 4, 54'(bank + 5), 0, 0));
+    void'(issue(1, OP_READ, other, 4, 0, 0, 0));
+    wait_answered("held_replay lines");
+    void'(issue(1, OP_READ, other, 5, 0, 0, 1));
+    wait_answered("held_replay recency");
+
+    // Hold the fill of P, which takes the first way of an empty set
+    controller.hold(pending);
+    for (int i = 0; i < queued; i++) waiting.push_back(issue(3, OP_ADD, pending, 3'(2 * i), 54'(i + 1), 0, 0));
+    wait_cycles(20);
+
+    // Stream adds to S, send M, then let P go
+    controller.latency_min = 24;
+    controller.latency_max = 24;
+    start = soon(2);
+    stream_length = switch_delay < 0 ? HELD_REPLAY_STREAM : HELD_REPLAY_LEAD + release_delay + switch_delay;
+    for (int i = 0; i < stream_length; i++) stream.push_back(issue(0, OP_ADD, streamed, 0, 54'd1, start + i, 1));
+    miss = issue(1, OP_ADD, missing, 1, 54'(77 + bank), start + HELD_REPLAY_LEAD, 0);
+    wait_until(start + HELD_REPLAY_LEAD + release_delay - 1);
+    controller.release_line(pending);
+
+    // Send adds to even words of P from ports 0, 2 and 3, one a cycle each
+    if (switch_delay >= 0)
+      for (int i = 0; i < HELD_REPLAY_ADDS; i++)
+        adds.push_back(issue(i % 3 == 0 ? 0 : i % 3 + 1, OP_ADD, pending, 3'(2 * (i % 4)), 54'(i + 2),
+                             soon(switch_delay + i / 3)));
+
+    // Wait for the writeback of V, then drain
+    while (!board.written_back.exists(victim) && cycle < start + 800) @(negedge clk);
+    wait_answered("held_replay drain");
+    expect_taken(miss, start + HELD_REPLAY_LEAD, what);
+    if (!board.written_back.exists(victim) || board.written_back[victim].size() != 1) begin
+      board.fail($sformatf("%s: victim V written back %0d times, expected once", what,
+                           board.written_back.exists(victim) ? board.written_back[victim].size() : 0));
+      result.writeback = -1;
+      return;
+    end
+    writeback_at = board.written_back[victim][0];
+    result.writeback = writeback_at - miss.taken;
+    result.miss_latency = board.commands[miss.id].answered_at - miss.taken;
+    result.fill = board.fill_completed.exists(pending) ? board.fill_completed[pending][0] - miss.taken : -1;
+
+    // Count P's replayed adds
+    result.replays = 0;
+    result.last_replay = -1;
+    foreach (adds[i]) begin
+      command_record record = board.commands[adds[i].id];
+      if (record.hit()) continue;
+      result.replays++;
+      if (record.answered_at - miss.taken > result.last_replay) result.last_replay = record.answered_at - miss.taken;
+    end
+
+    // Find the cycles without a stream response after M, and those after P's replays
+    result.gaps = "";
+    result.held = 0;
+    for (int i = 1; i < stream.size(); i++) begin
+      longint previous = board.commands[stream[i - 1].id].answered_at;
+      longint gap = previous + 1 - HIT_LATENCY;
+      if (board.commands[stream[i].id].answered_at == previous + 1 || gap > writeback_at) continue;
+      if (gap < miss.taken) continue;
+      result.gaps = {result.gaps, $sformatf(" +%0d", gap - miss.taken)};
+      if (board.commands[waiting[waiting.size() - 1].id].answered_at <= previous) result.held++;
+    end
+    if (switch_delay < 0 && stream[stream.size() - 1].taken <= writeback_at)
+      board.fail($sformatf("%s: stimulus: the stream on S ended at cycle %0d, before V's writeback at cycle %0d", what,
+                           stream[stream.size() - 1].taken, writeback_at));
+    if (switch_delay < 0 && result.held < 2)
+      board.fail($sformatf("%s: stimulus: V's read did not starve, %0d held cycles seen on the stream before its writeback",
+                           what, result.held));
+  endtask
+
+  task automatic run_held_replay();
+    // P let go 2 to 14 cycles after M. The adds to P start at delays at which its queue refills
+    // before it empties, which the run checks.
+    int release_delays [4] = '{2, 6, 10, 14};
+    int queued [4] = '{1, 2, 1, 3};
+    int switch_delays [4][2] = '{'{5, 6}, '{5, 7}, '{4, 6}, '{6, 7}};
+    int worst = -1000;
+    watchdog_cycles = cycle + 12000;
+    controller.ready_percent = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [27:0] lines [6];
+      held_replay_result reference;
+      held_replay_result results [2];
+
+      // Use the same lines in every case of the bank
+      lines[0] = fresh(bank, 3);
+      lines[1] = fresh(bank, 3);
+      lines[2] = fresh(bank, 9);
+      lines[3] = fresh(bank, 9);
+      lines[4] = fresh(bank, 9);
+      lines[5] = fresh(bank, 12);
+      held_replay_case(bank, lines, release_delays[bank], queued[bank], -1, reference);
+      for (int k = 0; k < 2; k++) begin
+        held_replay_case(bank, lines, release_delays[bank], queued[bank], switch_delays[bank][k], results[k]);
+        if (reference.writeback < 0 || results[k].writeback < 0) continue;
+        if (results[k].last_replay <= reference.writeback)
+          board.fail($sformatf("held_replay: bank %0d, adds to P from %0d cycles after its release: stimulus: P's last replayed add answered %0d cycles after M, before V's writeback in the reference case at %0d",
+                               bank, switch_delays[bank][k], results[k].last_replay, reference.writeback));
+        if (results[k].writeback - reference.writeback > worst) worst = int'(results[k].writeback - reference.writeback);
+        if (results[k].writeback > reference.writeback)
+          board.fail($sformatf("held_replay: bank %0d, adds to P from %0d cycles after its release: V written back %0d cycles after M while P's queue replayed, later than the %0d cycles with the stream kept on S, so a held cycle did not give V a port",
+                               bank, switch_delays[bank][k], results[k].writeback, reference.writeback));
+      end
+      $display("held_replay: bank %0d, P (%0d queued) filled %0d cycles after M: with the stream kept on S, V written back after %0d cycles, stream gaps at%s",
+               bank, queued[bank], reference.fill, reference.writeback, reference.gaps);
+      for (int k = 0; k < 2; k++)
+        $display("held_replay: bank %0d, adds to P from %0d cycles after its release: V written back after %0d cycles, %0d of P's adds replayed, the last %0d cycles after M, M answered after %0d cycles",
+                 bank, switch_delays[bank][k], results[k].writeback, results[k].replays, results[k].last_replay,
+                 results[k].miss_latency);
+    end
+    $display("held_replay: 12 cases done at cycle %0d, V's writeback at most %0d cycles later than with the stream kept on S",
+             cycle, worst);
+  endtask
+
   initial begin
     bit [63:0] base_seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1889,6 +2056,7 @@ module menton_fsc_tb;
       "handover": run_handover();
       "starvation": run_starvation();
       "stamp":    run_stamp();
+      "held_replay": run_held_replay();
       default:    board.fail($sformatf("unknown test %s", test_name));
     endcase
 
