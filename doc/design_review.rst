@@ -242,8 +242,10 @@ second_review run checks it.
        read port at once and every write port three edges later. The
        interface names this a held cycle. The workload never reaches the
        limit, so its trace is unchanged.
-     - second_review run, starvation part (streams to an even and an odd word, victim dirty
-       and clean, fill into the streamed way and the other)
+     - second_review run, starvation part (streams to an even and an odd
+       word, victim dirty and clean, fill into the streamed way and the
+       other) and held_replay part (a replaying queue through a starved
+       victim read)
      - fixed: failed before the held cycle (answered 1,666 cycles late),
        now answered within 216 cycles. The bank model has no held cycle
        and checks no starvation

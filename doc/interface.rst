@@ -499,9 +499,10 @@ Where requests meet
        Commands to other banks proceed.
    * - A fill or a writeback against hits
      - Both proceed. The fill's writes and the victim's reads use SRAM ports
-       that the bank's commands leave free. One that has found no free port
-       for 16 cycles in a row holds the bank's admission for one cycle (a
-       held cycle), which delays the next new command or replay by a cycle.
+       that the bank's commands leave free. When a fill write or a victim
+       read is waiting and for 16 cycles in a row none of them has found a
+       free port, the bank holds its admission for one cycle (a held cycle),
+       which delays the next new command or replay by a cycle.
        A stream of hits therefore slows a fill or writeback but never stops
        it. A hit to the line being filled is a miss until the fill completes
        and joins the queue.

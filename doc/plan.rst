@@ -276,8 +276,10 @@ the read ports of the other parity free, and W leaves three of the four write
 ports free. Error and configuration commands and idle cycles leave all ports
 free. A stream of hits to one word parity would still keep that parity's read
 ports busy for as long as it lasts, and writes to one way and parity its write
-port, so a victim read or fill write that has found no free port for 16
-cycles in a row holds admission from X2 and replay for one cycle. That cycle
+port. So when a victim read or fill write is waiting and for 16 cycles in a
+row none of them has found a free port, the bank holds admission from X2 and
+replay for one cycle. The count is one for the bank, so a fill write that
+progresses also restarts a waiting victim read's count. The held cycle
 frees every read port at once and every write port three edges later, when
 its bubble reaches W. The counter then starts again, so a starved victim read
 costs at most four such cycles, and so does a fill. In the
