@@ -164,8 +164,12 @@ the cells' pins, with the SRAMs as black boxes, since the kit has no LVS
 deck. DRC ran on 92 of the die's 459 windows, and 86,600 markers lie in 15
 rules that stock blocks break too, which the command does not judge. The
 mutation check passed with seven survivors it lists. One of them lies in the
-held cycle (a replay that ignores it), and no run had a replay waiting in a
-held cycle; it is taken up by the bench.
+held cycle (a replay that ignores it), since no run had a replay waiting in
+a held cycle. The bench's second_review run then got its held_replay part,
+and the function checks were run again on this layout (``--only
+lock,design,bench,mutants,coverage,gatesim``): all six passed, and that
+survivor is killed. The layout and the checks of the back end did not
+change, so the whole run above stands for them.
 
 .. figure:: pictures/r02_congestion.png
 
