@@ -153,7 +153,8 @@ edge, so the sender may change ``valid`` and its data in any cycle. The block
 holds ``mem_req_valid`` and the request fields until the beat is taken.
 
 When ``rspN_valid`` is low, ``rspN_data``, ``rspN_tag`` and ``rspN_status`` are
-all zero.
+all zero. ``mem_req_data`` carries data only on writeback beats. On a fill
+request, and while ``mem_req_valid`` is low, its value is undefined.
 
 
 Commands
