@@ -722,10 +722,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the scan-mapped netlist at 52% starting
-utilization, in a 1.6 : 1 rectangle with its long side west to east. All
-sizes below are the plan's estimates, to be replaced by the first synthesis
-and first placement records.
+The outline was derived from the scan-mapped netlist at 52% starting
+utilization, in a 1.6 : 1 rectangle with its long side west to east, and was
+frozen at RTL freeze with run R02's figures: a core of 263.25 x 164.70 um
+(610 rows of 4,875 sites) inside a die of 265.41 x 166.86 um (44,286.3 um2,
+at most 44,300 um2). The floorplan now takes these as fixed dimensions
+(``CORE_WIDTH``, ``CORE_HEIGHT``). The floorplan check still reports the
+starting utilization against them, which must stay within 0.5 points of 52%.
+The sizes below are the plan's first estimates, kept for their derivation.
 
 .. list-table:: Outline
    :header-rows: 1

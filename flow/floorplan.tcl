@@ -29,24 +29,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "scan-mapped cell area %.1f um2 (%d flip-flops), macros %.1f um2" $cell_area $flops $macro_area]
 
-# Size the core from the starting utilization, long side west to east
+# Take the outline frozen at RTL freeze, and report the starting utilization against it
 set site [[$db findMaster $::env(TAP_CELL)] getSite]
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_area / $core_width}]
-
-# Round to whole sites and to an even number of rows
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {2 * int(round($core_height / $row_height / 2.0))}]
+set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
+set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width - $::env(CORE_WIDTH)) > 1e-6 || abs($core_height - $::env(CORE_HEIGHT)) > 1e-6 || $rows % 2} {
+  error "core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um is not a whole number of sites and an even number of rows"
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
   $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "starting utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

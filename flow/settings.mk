@@ -12,8 +12,9 @@ export LAYOUT_MACROS   ?= fakeregfile_128x64 fakeregfile_32x46
 export DONT_USE_CELLS   ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_SL
 
 # Floorplan
-export CORE_UTILIZATION ?= 52
-export CORE_ASPECT      ?= 1.6
+# The outline was frozen at RTL freeze: 52% starting utilization at 1.6:1 (run R02)
+export CORE_WIDTH       ?= 263.25
+export CORE_HEIGHT      ?= 164.70
 export CORE_MARGIN      ?= 1.08
 export STRIP_WEST       ?= 10
 export STRIP_EAST       ?= 14

@@ -8,6 +8,7 @@ if {[ord::get_db_block] eq "NULL"} {
 # Targets of the floorplan and scan plan
 set target_utilization 52.0
 set target_aspect 1.6
+set frozen_die_area 44300.0
 set target_strips {west 10 east 14 north 14 south 4}
 set target_channel 14.0
 set target_band 22.0
@@ -43,8 +44,7 @@ proc layer_number {name} {
 
 # Hold the settings to the plan
 set faults {}
-foreach {name target} [list CORE_UTILIZATION $target_utilization CORE_ASPECT $target_aspect \
-  STRIP_WEST [dict get $target_strips west] STRIP_EAST [dict get $target_strips east] \
+foreach {name target} [list STRIP_WEST [dict get $target_strips west] STRIP_EAST [dict get $target_strips east] \
   STRIP_NORTH [dict get $target_strips north] STRIP_SOUTH [dict get $target_strips south] \
   SRAM_CHANNEL $target_channel SRAM_BAND $target_band SRAM_FILL_GAP $target_fill_gap \
   SCAN_CHAINS $target_chains] {
@@ -104,6 +104,15 @@ if {![near [expr {$core_width / $core_height}] $target_aspect 0.02]} {
   lappend faults [format "core %.2f x %.2f um is not %.1f:1" $core_width $core_height $target_aspect]
 }
 verdict [format "core %.1f x %.1f um at %.2f%% starting utilization" $core_width $core_height $utilization] $faults
+
+# Hold the die to the outline frozen at RTL freeze
+set die [$block getDieArea]
+set die_area [expr {[to_um [$die dx]] * [to_um [$die dy]]}]
+set faults {}
+if {$die_area > $frozen_die_area} {
+  lappend faults [format "die area %.1f um2 is over %.1f um2" $die_area $frozen_die_area]
+}
+verdict [format "die %.1f um2 within the frozen outline" $die_area] $faults
 
 # Find the macros by bank and SRAM
 set data_srams [dict create]

@@ -85,3 +85,8 @@ min = 893.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline frozen at RTL freeze: 52% starting utilization, 1.6:1, long side west to east
+[[goal]]
+figure = "die_area_um2"
+max = 44300.0

@@ -27,6 +27,11 @@ set ::env(SIGNAL_LAYERS) M2-M8
 puts "breaking the utilization"
 set ::env(LAYOUT_NETLIST) [file join [file dirname [info script]] floorplan_small_netlist.v]
 
+# Break the outline: a die 10 um wider than the frozen one
+puts "breaking the outline"
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [to_dbu 10]}] [$die yMax]]
+
 # Break the macros: bank 1 SRAM 0 unmirrored, and the bank 3 tag SRAM out of its band
 puts "breaking the macros"
 set sram [find_macro {u_bank_1\W+u_data\W+u_sram_0\W}]
@@ -92,6 +97,7 @@ puts "check ended: $message"
 set expected {
   "settings follow the plan"
   "starting utilization"
+  "frozen outline"
   "macro positions and orientations"
   "macro keep-outs"
   "pin sides, order and layers"
