@@ -103,9 +103,11 @@ gds: $(LAYOUT_DIR)/final.gds
 final: $(LAYOUT_DIR)/final.gds $(LAYOUT_REPORTS)/final.layout.png
 
 # Clock tree, with the SRAM clocks hung ahead of their registers, and repair at both corners
-$(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/4_3_dplace.odb $(LAYOUT_SDC) flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/4_3_dplace.odb $(LAYOUT_SDC) flow/cts.tcl scripts/clock_report.tcl \
+		scripts/loop_slack.tcl $(FLOW_COMMON)
 	mkdir -p $(LAYOUT_REPORTS)
 	$(call layout_run,flow/cts.tcl,$(LAYOUT_LOGS)/5_cts.log)
+	LAYOUT_STAGE=5_2_cts $(call layout_run,scripts/loop_slack.tcl,$(LAYOUT_LOGS)/5_2_loop_slack.log)
 
 # Global route, which stops the flow on overflow or a setup miss beyond ROUTE_WNS_LIMIT
 $(LAYOUT_DIR)/6_groute.odb: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_SDC) flow/global_route.tcl scripts/clock_report.tcl \
@@ -156,3 +158,54 @@ signoff: bench place final
 	signoff run signoff/menton_fsc.toml -D layout=$(LAYOUT_DIR) -D synthesis=$(SYNTH_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) scan-flush netlist-reset targets || status=1; \
 	exit $$status
+
+# Saturating revision as an ECO on the base's routed database
+# The patch is applied to a copy of the RTL, which is synthesized with the
+# base's choices, matched against the base's routed netlist and edited into
+# the base's final database.
+ECO_BASE_DIR ?= $(LAYOUT_DIR)
+ECO_BASE_SYNTH ?= $(SYNTH_DIR)
+ECO_BASE_STAGE ?= final
+ECO_RTL ?= rtl
+ECO_PATCH ?= eco/saturate.patch
+ECO_DIR ?= build/eco
+ECO_SPARES ?= eco_spare_*
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(sort $(wildcard $(ECO_RTL)/*.v))))
+ECO_EDITS := $(ECO_DIR)/edits.txt
+ECO_LIBERTY = $(foreach vt,$(SYNTH_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+.PHONY: eco eco-synth eco-diff
+
+eco-synth: $(ECO_DIR)/synth.done
+
+eco-diff: $(ECO_EDITS)
+
+eco: $(ECO_DIR)/layout/final.odb
+
+# Patched copy of the RTL
+$(ECO_DIR)/rtl/patched: $(ECO_PATCH) $(wildcard $(ECO_RTL)/*.v)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(ECO_RTL)/*.v $(ECO_DIR)/rtl/
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+	touch $@
+
+# Revision's netlist, built with a copy of the base's choices and no saturation margin
+$(ECO_DIR)/synth.done: $(ECO_DIR)/rtl/patched $(ECO_BASE_SYNTH)/choices.txt
+	cp $(ECO_BASE_SYNTH)/choices.txt $(ECO_DIR)/base_choices.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL_FILES)" \
+		SYNTH_LIKE=$(ECO_DIR)/base_choices.txt SYNTH_SATURATION_MARGIN=0
+	touch $@
+
+# Edit list from the structural match of the two netlists
+$(ECO_EDITS): $(ECO_DIR)/synth.done $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v scripts/eco_diff.py
+	$(PYTHON_EXE) scripts/eco_diff.py --patched $(ECO_SYNTH_DIR)/menton_fsc.v --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v \
+		--base-def $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def --liberty $(ECO_LIBERTY) \
+		--spares '$(ECO_SPARES)' --edits $@ --report $(ECO_DIR)/diff.rpt
+
+# Edits into the base's database, placed, repaired, routed, filled and reported
+$(ECO_DIR)/layout/final.odb: $(ECO_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb flow/eco.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_DIR)/layout/logs
+	LAYOUT_DIR=$(ECO_DIR)/layout ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_EDITS=$(ECO_EDITS) \
+		$(call layout_run,flow/eco.tcl,$(ECO_DIR)/layout/logs/eco.log)

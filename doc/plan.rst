@@ -441,6 +441,19 @@ Replay
   with the last replay still in T, would hand over a way whose dirty bit is
   not yet set, and the replayed update would be lost under the next fill.
 
+Replay turns
+  One entry replays at a time, in turns. A turn ends when the entry is freed
+  or, while another entry of the bank is filled, after eight replays. An
+  entry whose turn ends keeps its line, way and queue, which goes on taking
+  commands, and replays again at its next turn. The turn passes once the
+  entry's last replay has left T, to the next filled entry in entry order
+  after the one that replayed last, wrapping from entry 7 to entry 0, and a
+  replay that starts with no entry replaying is chosen the same way. A
+  filled entry therefore waits for at most seven turns of at most eight
+  replays each. Without the limit, a line whose queue takes commands as fast
+  as it replays holds the turn for as long as its stream lasts, and the
+  bank's other filled misses are never answered.
+
 Admission replaces any stall in T. T never holds a command, because the
 replay that would free it also needs A and T. A command leaves X2 for A only
 in a cycle where no replay issues and admission is not held for a fill write
@@ -656,7 +669,7 @@ block.
    * - ``rspN_*``
      - 500 ps
      - (1,111 - 500 - 33) / 1.05 - 75 = 475 ps
-     - Output register to pin, in the 14 um east strip
+     - Output register to pin, in the 60 um east strip
    * - ``mem_req_*`` out
      - 600 ps
      - (1,111 - 600 - 33) / 1.05 - 75 = 380 ps
@@ -780,39 +793,54 @@ Regions
      - y
      - Contents
    * - South strip
-     - 0 to 228
+     - 0 to 263.25
      - 0 to 4
      - Reset retiming, scan ports, clock entry
    * - West strip
      - 0 to 10
-     - 4 to 129
+     - 4 to 150.7
      - Skid buffers and X1 registers in port order, port 0 at the north
    * - Bank column ``b`` (b = 0 to 3)
-     - 10 + 51b to 61 + 51b
-     - 4 to 129
+     - 10 + 48.3b to 58.3 + 48.3b
+     - 4 to 150.7
      - Bank ``b``
    * - East strip
-     - 214 to 228
-     - 4 to 129
+     - 203.2 to 263.25
+     - 4 to 150.7
      - Landing registers, response buffers, output registers in port order,
        configuration
    * - North strip
-     - 0 to 228
-     - 129 to 143
+     - 0 to 263.25
+     - 150.7 to 164.7
      - Link pin registers, arbiter, fill broadcast, writeback multiplexer
 
-The four columns share the 228 - 10 - 14 = 204 um between the west and east
-strips, 51 um each. The east strip is the tightest region. The response
-buffers alone are about 4,900 flip-flops (1,790 um2), more than its 14 x 125
-um holds, so they are placed by guide rather than fence and may spread into
-the east flank of column 3. The first placement record shows the
-density there.
+The east strip holds the response side, whose buffers copy each bank's
+result into one buffer for each port. Placing them at the east edge lets
+each bank send its result once, on one 77-bit path, and keeps the copies
+beside the output registers that read them. The strip is sized from the
+synthesized areas so that it is filled as densely as a bank column: the
+response side and configuration take about 4,650 um2 (9,954 flip-flops), a
+bank about 2,940 um2 beside its SRAMs' 1,660 um2 with keep-outs. A strip of
+60 um then holds the response side at 53%, and the four columns of
+(263.25 - 10 - 60) / 4 = 48.3 um hold their banks at 54% of the area that
+the SRAMs leave. The first estimate of 14 um held only a third of the
+response buffers, which then spread into column 3 and pushed bank 3 into
+column 2 (run R02: 67%, 54%, 32% and 14% of the registers of banks 0 to 3
+in their own column).
+
+Global placement holds each bank's registers in its column and the response
+side's registers in the east strip as placement regions. A gate joins the
+region of its nearest register, counted in nets of at most 40 pins, and
+gates nearest the ports' and the link's registers stay in the strips. The
+regions are taken away after global placement, so that the buffers of the
+clock tree and of the repairs settle where their nets need them.
 
 Bank columns and macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Within a column, the four data SRAMs form a 2 x 2 group of 8.36 + 14 + 8.36
-= 31 um, centered, which leaves flanks of about 10 um on each side.
+Within a column of 48.3 um, the four data SRAMs form a 2 x 2 group of
+8.36 + 14 + 8.36 = 30.7 um, centered, which leaves flanks of about 8.8 um on
+each side. The positions below are those of the frozen outline.
 
 .. list-table:: Bank column (x from its west edge, y in core coordinates, um)
    :header-rows: 1
@@ -822,33 +850,33 @@ Within a column, the four data SRAMs form a 2 x 2 group of 8.36 + 14 + 8.36
      - y
      - Contents
    * - Above the group
-     - 0 to 51
-     - 119 to 129
+     - 0 to 48.3
+     - 140.5 to 150.7
      - Fill buffer, writeback buffer, request register
    * - Upper pair (way 0)
-     - SRAM 0 at 10.1 to 18.5, SRAM 1 at 32.5 to 40.9
-     - 85.4 to 119
+     - SRAM 0 at 8.8 to 17.2, SRAM 1 at 31.2 to 39.5
+     - 106.9 to 140.5
      - Data SRAMs
    * - Band
-     - 0 to 51
-     - 63.4 to 85.4
-     - Tag SRAM at 22.5 to 28.5 and 66.0 to 82.8, X2 buffer, A, T, E and W
+     - 0 to 48.3
+     - 84.4 to 106.9
+     - Tag SRAM at 21.1 to 27.2 and 87.5 to 104.3, X2 buffer, A, T, E and W
        registers, table, ALU, valid, dirty and LRU bits
    * - Lower pair (way 1)
-     - SRAM 2 at 10.1 to 18.5, SRAM 3 at 32.5 to 40.9
-     - 29.8 to 63.4
+     - SRAM 2 at 8.8 to 17.2, SRAM 3 at 31.2 to 39.5
+     - 50.8 to 84.4
      - Data SRAMs
    * - Center channel
-     - 18.5 to 32.5
-     - 29.8 to 119
+     - 17.2 to 31.2
+     - 50.8 to 140.5
      - SRAM pin wiring, address and write registers next to the pins
    * - Flanks
-     - 0 to 10.1 and 40.9 to 51
-     - 29.8 to 119
+     - 0 to 8.8 and 39.5 to 48.3
+     - 50.8 to 140.5
      - Update queues
    * - Below the group
-     - 0 to 51
-     - 4 to 29.8
+     - 0 to 48.3
+     - 4 to 50.8
      - Update queues
 
 Both SRAM macros have all their signal pins on their west edge, on M4. The

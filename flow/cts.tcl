@@ -46,7 +46,7 @@ puts "took [llength $sram_clock_pins] SRAM clock pins off clk"
 
 # Build the register tree in LVT buffers
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_inverters
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -no_inverters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -290,7 +290,7 @@ set_dont_touch [concat $tree_cells $sram_buffers]
 # Repair setup
 repair_design
 repair_timing -setup
-forward_loop_to_slvt
+saturation_cones_to_slvt
 
 # Give the launching flip-flop of each scan link with less than
 # HOLD_SWAP_BELOW of hold slack at the fast corner the RVT twin, where its
@@ -327,7 +327,7 @@ puts "[dict size $slow_flops] scan link launch flip-flops swapped to RVT"
 estimate_parasitics -placement
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,14 +5,14 @@ load_stage 4_2_stitch
 read_constraints
 
 # Repair slew, load and fanout after stitching, then setup, then legalize
-forward_loop_to_slvt
+saturation_cones_to_slvt
 estimate_parasitics -placement
 repair_design
 
 # Repair setup with a margin, which keeps the saturating revision's reserve on
 # the forwarding loop and covers what the tree and the wires take later
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
-forward_loop_to_slvt
+saturation_cones_to_slvt
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -66,8 +66,8 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair hold on the extracted wires, then route the new buffers
-forward_loop_to_slvt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+saturation_cones_to_slvt
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_DROUTE)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -106,6 +106,17 @@ foreach {loop unit registers} {forward u_alu {fwd_word_q} pending-miss u_pmt {en
   }
   note [format "%s loop: worst setup slack %.1f ps" $loop $worst]
 }
+set worst ""
+for {set bank 0} {$bank < 4} {incr bank} {
+  set slack [stamp_path_slack $bank]
+  if {$slack eq "" || $slack eq "INF"} {
+    error "no timed stamp paths in bank $bank"
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+}
+note [format "stamp paths: worst setup slack %.1f ps" $worst]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/7_droute.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/7_droute.hold.rpt
 set ::env(LAYOUT_STAGE) 7_droute

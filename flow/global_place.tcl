@@ -7,9 +7,103 @@ read_constraints
 # Buffer the ports, so that every port that switches has a cell of its own
 buffer_ports
 
+# Hold each bank in its column and the response side in the east strip.
+# The placer keeps every other cell out of these regions, so gates join the
+# region of their nearest register, counted in nets from it; gates nearest
+# the ports' and the link's registers stay in the strips.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set column_width [expr {([to_um [$core dx]] - $::env(STRIP_WEST) - $::env(STRIP_EAST)) / 4.0}]
+set region_bottom [expr {[$core yMin] + [to_dbu $::env(STRIP_SOUTH)]}]
+set region_top [expr {[$core yMax] - [to_dbu $::env(STRIP_NORTH)]}]
+set regions {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set west [expr {[$core xMin] + [to_dbu [expr {$::env(STRIP_WEST) + $bank * $column_width}]]}]
+  set east [expr {[$core xMin] + [to_dbu [expr {$::env(STRIP_WEST) + ($bank + 1) * $column_width}]]}]
+  lappend regions bank_$bank [list $west $region_bottom $east $region_top] [list "u_bank_$bank\[./\]*"]
+}
+lappend regions response [list [expr {[$core xMax] - [to_dbu $::env(STRIP_EAST)]}] $region_bottom [$core xMax] $region_top] \
+  [list {u_rsp[./]*} {u_config[./]*}]
+
+# Label the registers by region, and the other registers as strip cells
+set label [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match DFF* $master] && ![string match SDF* $master]} {
+    continue
+  }
+  set found strip
+  foreach {name box patterns} $regions {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set found $name
+      }
+    }
+  }
+  dict set label [$inst getName] $found
+  lappend queue $inst
+}
+
+# Spread the labels over the gates, nearest register first, through signal nets of modest fanout
+set head 0
+while {$head < [llength $queue]} {
+  set inst [lindex $queue $head]
+  incr head
+  set inst_label [dict get $label [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $::env(REGION_NET_FANOUT)} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      set neighbour_name [$neighbour getName]
+      if {[dict exists $label $neighbour_name] || [[$neighbour getMaster] getType] ne "CORE"} {
+        continue
+      }
+      dict set label $neighbour_name $inst_label
+      lappend queue $neighbour
+    }
+  }
+}
+
+# Make the regions and their groups
+foreach {name box patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members($name) $group
+  set counts($name) 0
+}
+set free 0
+dict for {inst_name inst_label} $label {
+  if {$inst_label eq "strip"} {
+    incr free
+    continue
+  }
+  $members($inst_label) addInst [$block findInst $inst_name]
+  incr counts($inst_label)
+}
+foreach {name box patterns} $regions {
+  puts [format "region %s: x %.1f to %.1f um, y %.1f to %.1f um, %d cells" $name \
+    [to_um [expr {[lindex $box 0] - [$core xMin]}]] [to_um [expr {[lindex $box 2] - [$core xMin]}]] \
+    [to_um [expr {[lindex $box 1] - [$core yMin]}]] [to_um [expr {[lindex $box 3] - [$core yMin]}]] $counts($name)]
+}
+puts "strips: $free cells"
+
 # Place timing- and routability-driven with the pins held where the floorplan put them
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Take the regions away again, so that the tree's and the repairs' buffers
+# settle where their nets need them
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -93,8 +93,8 @@ note "antenna violations: $antennas"
 global_route -start_incremental
 repair_design
 repair_timing -setup
-forward_loop_to_slvt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+saturation_cones_to_slvt
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GROUTE)
 note "hold buffers: [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]]"
 detailed_placement
 check_placement -verbose

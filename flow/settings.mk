@@ -17,7 +17,7 @@ export CORE_WIDTH       ?= 263.25
 export CORE_HEIGHT      ?= 164.70
 export CORE_MARGIN      ?= 1.08
 export STRIP_WEST       ?= 10
-export STRIP_EAST       ?= 14
+export STRIP_EAST       ?= 60
 export STRIP_NORTH      ?= 14
 export STRIP_SOUTH      ?= 4
 
@@ -54,21 +54,30 @@ export SCAN_TREE_FANOUT ?= 32
 export SCAN_CLOCK_PENALTY ?= 12
 
 # Placement
+export REGION_NET_FANOUT ?= 40
 export PLACE_DENSITY    ?= 0.62
 export PLACE_SEED       ?= 1
 export PLACE_SETUP_MARGIN ?= 130
 export LOOP_SLVT_PINS   ?= u_bank_*u_alu*fwd_word_q*/D
+export STAMP_SLVT_PINS  ?= u_bank_*u_alu*t_refill_q*/D
+export STAMP_SLVT_STARTS ?= u_bank_*u_alu*t_* u_bank_*u_alu*fwd_word_q*
+export STAMP_SLVT_BELOW ?= 120
 
 # Clock tree
 export CLOCK_WIRE_LAYER  ?= M5
 export CTS_BUFFERS       ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
-export CTS_MAX_SKEW      ?= 30
+export CTS_MAX_SKEW      ?= 20
 export CTS_MAX_SLEW      ?= 50
+export CTS_MAX_SINK_SLEW ?= 40
 export SRAM_CLOCK_LEAD   ?= 40
 export SRAM_CLOCK_TOLERANCE ?= 5
 export SRAM_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export HOLD_MARGIN       ?= 2
+# Hold repair keeps more in hand at the early stages, which lose a few ps to
+# the routed wires, so that later stages find few endpoints to mend again
+export HOLD_MARGIN_CTS    ?= 6
+export HOLD_MARGIN_GROUTE ?= 4
+export HOLD_MARGIN_DROUTE ?= 2
 export HOLD_SWAP_BELOW   ?= 7
 export HOLD_SWAP_SLACK   ?= 40
 

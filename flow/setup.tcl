@@ -63,15 +63,45 @@ proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Move the forwarding loop's cone to SLVT. The loop closes in one cycle at
-# the fixed hit latency and keeps the saturating revision's reserve, while
-# elsewhere SLVT stays at what synthesis chose. Repairs resize cells to the
-# other flavours, so each stage calls this after its setup repair. The
-# footprints match, so nothing moves.
-proc forward_loop_to_slvt {} {
-  set swapped 0
+# Move the cones that the saturating revision lengthens to SLVT: the
+# forwarding loop's fan-in and the paths from the execute stage into the meter
+# refill registers through the forwarded stamp. Both close in one cycle at the
+# fixed hit latency and keep the revision's reserve, while elsewhere SLVT
+# stays at what synthesis chose. Of the stamp paths' cells, which are many
+# and mostly shared with the lookup side, only those with less than
+# STAMP_SLVT_BELOW of slack move. Repairs resize cells to the other flavours,
+# so each stage calls this after its setup repair. The footprints match, so
+# nothing moves.
+proc saturation_cones_to_slvt {} {
   set loop_pins [get_pins -hierarchical $::env(LOOP_SLVT_PINS)]
-  foreach cell [get_fanin -to $loop_pins -flat -only_cells -trace_arcs timing] {
+  set cells [get_fanin -to $loop_pins -flat -only_cells -trace_arcs timing]
+  set stamp_pins [get_pins -hierarchical $::env(STAMP_SLVT_PINS)]
+  set stamp_starts {}
+  foreach cell [get_cells -hierarchical $::env(STAMP_SLVT_STARTS)] {
+    if {![string match *t_refill_q* [get_full_name $cell]]} {
+      lappend stamp_starts $cell
+    }
+  }
+  set stamp_fanout [get_fanout -from [get_pins -of_objects $stamp_starts -filter "direction == output"] \
+    -flat -only_cells -trace_arcs timing]
+  set in_fanout [dict create]
+  foreach cell $stamp_fanout {
+    dict set in_fanout [get_full_name $cell] 1
+  }
+  set stamp_cells 0
+  foreach cell [get_fanin -to $stamp_pins -flat -only_cells -trace_arcs timing] {
+    if {![dict exists $in_fanout [get_full_name $cell]]} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set slack [get_property $output slack_max]
+    if {$slack ne "INF" && $slack < $::env(STAMP_SLVT_BELOW)} {
+      lappend cells $cell
+      incr stamp_cells
+    }
+  }
+  set swapped 0
+  foreach cell $cells {
     set master [get_property $cell ref_name]
     if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
       continue
@@ -82,5 +112,24 @@ proc forward_loop_to_slvt {} {
       incr swapped
     }
   }
-  puts "forwarding loop: [llength $loop_pins] endpoints, $swapped cells moved to SLVT"
+  puts "saturation cones: [llength $loop_pins] forwarding and [llength $stamp_pins] refill endpoints, $stamp_cells cells on the stamp paths below $::env(STAMP_SLVT_BELOW) ps, $swapped cells moved to SLVT"
+}
+
+# Worst setup slack of the paths from a bank's execute stage into its meter
+# refill registers. They run through the stamp that the execute stage forwards
+# to the tag stage, which the saturating revision lengthens. The start points
+# also take in the forwarding register's direct path into the refill, so the
+# figure can only read lower than that of the stamp alone.
+proc stamp_path_slack {bank} {
+  set starts [get_cells -quiet -hierarchical [list "u_bank_${bank}*u_alu*t_*" "u_bank_${bank}*u_alu*fwd_word_q*"]]
+  set starts [lsearch -all -inline -not -glob [lmap cell $starts {get_full_name $cell}] *t_refill_q*]
+  set ends [get_pins -quiet -hierarchical "u_bank_${bank}*u_alu*t_refill_q*/D"]
+  if {[llength $starts] == 0 || [llength $ends] == 0} {
+    return ""
+  }
+  set path [find_timing_paths -from [get_cells $starts] -to $ends -path_delay max]
+  if {[llength $path] == 0} {
+    return ""
+  }
+  return [get_property [lindex $path 0] slack]
 }

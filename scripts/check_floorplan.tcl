@@ -9,7 +9,7 @@ if {[ord::get_db_block] eq "NULL"} {
 set target_utilization 52.0
 set target_aspect 1.6
 set frozen_die_area 44300.0
-set target_strips {west 10 east 14 north 14 south 4}
+set target_strips {west 10 east 60 north 14 south 4}
 set target_channel 14.0
 set target_band 22.0
 set target_fill_gap 10.0

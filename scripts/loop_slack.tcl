@@ -63,6 +63,29 @@ dict for {loop registers} $loops {
   lappend lines $row
 }
 
+# Time the forwarded stamp's paths into the refill registers
+set row [format "%-13s" stamp]
+set stamp_worst ""
+for {set bank 0} {$bank < 4} {incr bank} {
+  set slack [stamp_path_slack $bank]
+  if {$slack eq "" || $slack eq "INF"} {
+    lappend missing "bank $bank stamp paths (execute stage to t_refill_q)"
+    append row [format " %10s" none]
+    continue
+  }
+  append row [format " %10.1f" $slack]
+  if {$stamp_worst eq "" || $slack < $stamp_worst} {
+    set stamp_worst $slack
+  }
+  puts "stamp paths, bank $bank: worst slack [format %.1f $slack] ps"
+}
+if {$stamp_worst eq ""} {
+  append row [format " %10s" none]
+} else {
+  append row [format " %10.1f" $stamp_worst]
+}
+lappend lines $row
+
 puts ""
 puts "Worst setup slack in ps at $::env(LAYOUT_STAGE)"
 puts [format "%-13s %10s %10s %10s %10s %10s" loop "bank 0" "bank 1" "bank 2" "bank 3" worst]

@@ -11,7 +11,9 @@ UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 0.5
 SLVT_SHARE = 25.0
 HIT_LATENCY = 9
-FORWARD_RESERVE = 100.0
+# The saturating revision's added delay (run E01) plus 30 ps
+FORWARD_RESERVE = 101.0
+STAMP_RESERVE = 98.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
@@ -119,12 +121,12 @@ def stage_report(path, layout_dir, stage):
     newer_than(path, [database])
 
 
-def routed_loop_slack(path, loop, layout_dir, minimum):
+def routed_loop_slack(path, loop, layout_dir, minimum, kind="loop"):
     text = read(path)
     if layout_dir:
         stage_report(path, layout_dir, "7_droute")
-    value = one(r"^" + re.escape(loop) + r" loop: worst setup slack (-?[\d.]+) ps\s*$", text, path,
-                f"the {loop} loop's slack")
+    value = one(r"^" + re.escape(loop) + " " + kind + r": worst setup slack (-?[\d.]+) ps\s*$", text, path,
+                f"the {loop} {kind}' slack" if kind.endswith("s") else f"the {loop} {kind}'s slack")
     return f"{float(value):+.1f} ps at 7_droute", float(value) >= minimum
 
 
@@ -166,6 +168,8 @@ def main():
          lambda: routed_loop_slack(args.routed_summary, "forward", args.layout_dir, FORWARD_RESERVE)),
         ("pending-miss routed", "at least 0 ps", args.routed_summary,
          lambda: routed_loop_slack(args.routed_summary, "pending-miss", args.layout_dir, 0.0)),
+        ("stamp paths routed", f"at least {STAMP_RESERVE:.0f} ps", args.routed_summary,
+         lambda: routed_loop_slack(args.routed_summary, "stamp", args.layout_dir, STAMP_RESERVE, "paths")),
         ("trace match", "PASS", args.trace_log,
          lambda: trace_match(args.trace_log)),
     ]
