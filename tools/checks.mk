@@ -106,7 +106,7 @@ checks-fail-on-bad-inputs: $(CHECKS_FLAVOURS)
 		echo "checks: targets-$$case"; \
 		python3 scripts/targets.py $$args > $(CHECKS_BAD_DIR)/targets-$$case.log 2>&1; status=$$?; \
 		grep -E "FAIL|^targets: [0-9]" $(CHECKS_BAD_DIR)/targets-$$case.log | sed 's/^/checks:   /'; \
-		if [ $$status -ne 0 ] && grep -q "^targets: 0 of 8 pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
+		if [ $$status -ne 0 ] && grep -q "^targets: 0 of 9 pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
 			echo "checks: targets-$$case fails on every target, as it must"; \
 		else \
 			echo "checks: targets-$$case did not fail on every target (exit $$status)"; failed=1; \
