@@ -249,3 +249,79 @@ second_review run checks it.
      - fixed: failed before the held cycle (answered 1,666 cycles late),
        now answered within 216 cycles. The bank model has no held cycle
        and checks no starvation
+
+
+Replay turns review
+-------------------
+
+A bench probe showed that a line whose queue takes commands as fast as it
+replays kept its bank's replay for as long as its stream lasted, so the bank's
+other filled misses waited without bound (449 cycles in a probe with 200 adds
+to one line). The pending-miss table now replays in turns (plan, "Replay
+turns"). Before the change was built, a reviewer who had no part in it worked
+ordinary traffic, resets at and around a turn's end, full tables and queues,
+held cycles, waiting-for-way entries and the loops' budgets through the
+changed RTL, in about 230 directed and random cases, and found no functional
+fault. The findings below are those it reported, and one from the bank model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 13 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - The interface first bounded the wait at 240 cycles, counting 12
+       cycles for each other turn and 17 for each of eight fill writes. New
+       commands to the replaying line issue whenever its queue runs empty,
+       so a turn took 17 to 20 cycles in the reviewer's streams and can take
+       about 35. A starved fill write waits up to 20 cycles, and only the
+       four of one parity starve. "Every response port ready" named no
+       signal.
+     - misleads the user
+     - The interface now gives 400 cycles, from up to 85 cycles of fill
+       writes, seven turns of up to 40 cycles and 30 cycles of pipeline and
+       response port, and drops the condition on the ports.
+     - second_review run, replay_turns part (asserts 400 cycles)
+     - fixed in the interface; the longest wait seen is 35 cycles, and no
+       run comes near seven full turns behind a slow fill
+   * - T2
+     - No run could tell the table with turns from the table without them:
+       all twelve runs passed on both, and turns passed only eight times in
+       the whole bench.
+     - leaves the fix untested
+     - A directed part, replay_turns, streams 280 to 340 adds into one
+       line from one or four ports while two to six other misses of the bank
+       fill, in every bank and with the line in entries 0 to 6.
+     - second_review run, replay_turns part
+     - fixed: the part fails on the table without turns (first queued
+       commands answered 556 to 690 cycles after their fills) and passes
+       now (17 to 35 cycles)
+   * - T3
+     - The plan said a turn ends "after eight replays while another entry
+       is filled", which can be read as counting only the replays made while
+       another entry waits. The RTL counts every replay since the turn began.
+     - misleads the user
+     - The plan now says that the count runs from the turn's start. Either
+       reading keeps the bound of seven turns of eight replays.
+     - bank model (turn bound invariant), replay_turns part
+     - fixed in the plan
+   * - T4
+     - The bank model freed an entry in the cycle its last queued command
+       issued as a replay. At a queue depth of 2 a command behind the miss
+       then hit in T ahead of the replay and was answered out of order. The
+       RTL and the plan free the entry only once its last replay has left T
+       (finding S1), so the RTL never had the fault.
+     - breaks function (model only)
+     - The bank model now frees entries as the plan does.
+     - ``make model`` (bank_turn, depth 2)
+     - fixed in the model
+
+The reviewer also found the plan giving 4 response credits for each port and
+bank where the RTL has 7, and the plan still saying that fill writes have no
+bound after the held cycle gave them one. Both texts are corrected.
+

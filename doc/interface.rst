@@ -267,7 +267,10 @@ presented.
    * - Bit
      - Meaning
    * - 0
-     - The command hit in the cache and was answered without waiting for a fill
+     - The command hit in the cache at its tag stage and was applied there,
+       not queued for a fill. A command that the bank held back before its
+       tag stage, for example behind its line's full queue, hits if the line
+       has been filled by the time it reaches the tag stage
    * - 1
      - Meter verdict, 1 when the packet conforms (meter only, else 0)
    * - 2
@@ -510,6 +513,20 @@ Where requests meet
    * - Replay against new commands
      - A replay issues ahead of new commands of the same bank, one a cycle,
        and delays them.
+   * - Several filled misses in one bank
+     - Their queued commands replay in turns, one line at a time. A turn
+       ends when the line's queue is empty or, while another filled miss of
+       the bank waits, after eight replays. The line's queue goes on taking
+       commands and replays again at its next turn. Turns pass round-robin
+       over the bank's eight pending-miss entries, so a filled miss waits for
+       at most seven turns of at most eight replays each. New commands to the
+       replaying line may issue between its replays, so a turn can take up
+       to 40 cycles with the held cycles among them. The first queued
+       command of a miss is therefore answered at most 400 cycles after the
+       last beat of its fill: up to 85 cycles to write the line past
+       starved writes, seven turns of 40 cycles, and up to 30 cycles through
+       the pipeline and its response port, where the other banks' responses
+       may go first.
    * - Responses meeting at one port
      - Served one a cycle, in an order that is free except that responses of
        one line leave in command order. The banks are served round-robin, so

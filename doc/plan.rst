@@ -442,17 +442,20 @@ Replay
   not yet set, and the replayed update would be lost under the next fill.
 
 Replay turns
-  One entry replays at a time, in turns. A turn ends when the entry is freed
-  or, while another entry of the bank is filled, after eight replays. An
-  entry whose turn ends keeps its line, way and queue, which goes on taking
-  commands, and replays again at its next turn. The turn passes once the
-  entry's last replay has left T, to the next filled entry in entry order
-  after the one that replayed last, wrapping from entry 7 to entry 0, and a
-  replay that starts with no entry replaying is chosen the same way. A
-  filled entry therefore waits for at most seven turns of at most eight
-  replays each. Without the limit, a line whose queue takes commands as fast
-  as it replays holds the turn for as long as its stream lasts, and the
-  bank's other filled misses are never answered.
+  One entry replays at a time, in turns. A turn ends when the entry is
+  freed, or when another entry of the bank is filled and the entry has made
+  eight replays since its turn began. An entry whose turn ends keeps its
+  line, way and queue, which goes on taking commands, and replays again at
+  its next turn. The turn passes once the entry's last replay has left T, to
+  the next filled entry in entry order after the one that replayed last,
+  wrapping from entry 7 to entry 0, and a replay that starts with no entry
+  replaying is chosen the same way. A filled entry therefore waits for at
+  most seven turns of at most eight replays each. New commands may issue
+  between a turn's replays whenever the line's queue runs empty, and join it
+  again, so a turn takes from 8 to about 35 cycles. Without the limit, a
+  line whose queue takes commands as fast as it replays holds the turn for
+  as long as its stream lasts, and the bank's other filled misses are never
+  answered.
 
 Admission replaces any stall in T. T never holds a command, because the
 replay that would free it also needs A and T. A command leaves X2 for A only
@@ -476,22 +479,25 @@ lookup command is one with opcode 0 to 4):
        pending counts as an empty queue)
      - When a queued command replays
    * - Response credit
-     - Its port holds a credit of this bank (``RSP_CREDITS``, 4 for each port
+     - Its port holds a credit of this bank (``RSP_CREDITS``, 7 for each port
        and bank, matching the buffer of ``fsc_rsp``)
      - When the response leaves its port's output register (``rsp_credit``)
 
 A command that misses returns its response credit in T, and a replay takes
-another one before it issues. The response buffers of ``fsc_rsp`` hold 4
+another one before it issues. The response buffers of ``fsc_rsp`` hold 7
 entries for each port and bank, so a burst of replays from four banks to one
 port is absorbed and drains at one a cycle. The response ports have no ready
 signal, so a response cannot wait for space, and the credit guarantees it an
 entry.
 
-Fill writes and victim reads wait for free SRAM ports and are not given a
-bound. While hits write one way and parity in each cycle, a fill to that way
-waits, and because ``mem_fill_ready`` needs all four fill buffers free, the
-other banks' fills wait with it. The misses run checks that such a fill
-completes once the stream stops.
+Fill writes and victim reads wait for free SRAM ports. While hits write one
+way and parity in each cycle, a fill to that way waits, and because
+``mem_fill_ready`` needs all four fill buffers free, the other banks' fills
+wait with it. The held cycle bounds the wait: after 16 cycles without
+progress the bank admits nothing for a cycle, and the waiting write reaches
+its port within 20 cycles of its last progress. Only the four writes of one
+parity can starve so, which bounds a fill's writes at about 85 cycles after
+its last beat.
 
 The decisions that the protocol models needed, and their counterexamples,
 are kept with the models. Each counterexample becomes a case of the findings
@@ -1098,7 +1104,13 @@ test, must match the reference trace cycle for cycle, and is recorded in the
 run records with that reason. The saturating revision is not an RTL change of
 the base: it is a patch applied to a copy.
 
-One change has been made since. The held cycle of a starved fill write or
-victim read (commit 5c7a2ae) answers the starvation case of the second plan
-review, whose bench part failed on the released RTL. The workload run still
-matches the reference trace cycle for cycle, and run R02 carries the change.
+Three changes have been made since. The held cycle of a starved fill write
+or victim read (commit 5c7a2ae) answers the starvation case of the second
+plan review, whose bench part failed on the released RTL, and run R02
+carries it. Replay turns answer a bench probe in which one line's stream
+held back its bank's other filled misses without bound (the replay turns
+review in the *Menton-FSC design review*). The forwarded stamp in
+``fsc_alu`` is kept as a net of its own in both revisions, so that the
+saturating revision's ECO finds the point where it ORs in the saturation
+flag. The workload run still matches the reference trace cycle for cycle
+after each change, and run R03 carries the last two.

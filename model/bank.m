@@ -10,9 +10,18 @@ const
   CREDIT_COUNT: 2;
   REQUEST_DEPTH: 2 * ENTRY_COUNT;
 
+  -- Replays in a turn while another entry is filled, scaled down from eight
+  -- so that a queue of two can outlast a turn
+  REPLAY_TURN: 1;
+
   -- A nonzero FAULT breaks one rule on purpose, and the run must then fail.
-  -- 1 and 2 give back the admission and victim rules that failed.
+  -- 1 and 2 give back the admission and victim rules that failed, and 7 and
+  -- 8 take away the turn's limit and its pass.
   FAULT: 0;
+
+  -- Bounds on a filled entry's wait for its turn
+  TURN_WAIT: ENTRY_COUNT - 1;
+  REPLAY_WAIT: (ENTRY_COUNT - 1) * REPLAY_TURN;
 
 type
   Line: scalarset(LINE_COUNT);
@@ -25,6 +34,9 @@ type
   RequestCount: 0..REQUEST_DEPTH;
   RequestSlot: 0..REQUEST_DEPTH-1;
   FlightCount: 0..8;
+  TurnCount: 0..REPLAY_TURN;
+  TurnWait: 0..TURN_WAIT + 1;
+  ReplayWait: 0..REPLAY_WAIT + 1;
 
   -- expect is the value the line must hold after the command
   Command: record
@@ -94,6 +106,12 @@ var
   credits: Credits;
   responses: Credits;
   issued: array[Line] of Value;
+  replay_active: boolean;
+  replay_entry: Entry;
+  replay_turn: TurnCount;
+  suspended: array[Entry] of boolean;
+  turns_waited: array[Entry] of TurnWait;
+  replays_waited: array[Entry] of ReplayWait;
 
 -- Table lookups
 
@@ -196,22 +214,79 @@ begin
   error "no way hits";
 end;
 
--- Admission from X2
+-- Replay turns
 
-function ReplayReady(): boolean;
+function OthersFilled(): boolean;
 begin
   for i: Entry do
-    if entry[i].state = FILLED & entry[i].count > 0 then return true; end;
+    if i != replay_entry & entry[i].state = FILLED then return true; end;
   end;
   return false;
 end;
 
-function ReplayIndex(): Entry;
+function TurnOver(): boolean;
+begin
+  -- The broken turn has no limit
+  if FAULT = 7 then return false; end;
+  return replay_active & replay_turn = REPLAY_TURN & OthersFilled();
+end;
+
+function ReplayInFlight(): boolean;
+begin
+  return (pipe.a.valid & pipe.a.replay) | (pipe.t.valid & pipe.t.replay);
+end;
+
+-- The turn passes once the last replay of the ended turn has left T
+function PassTurn(): boolean;
+begin
+  -- The broken turn never passes
+  if FAULT = 8 then return false; end;
+  return TurnOver() & entry[replay_entry].count > 0 & !ReplayInFlight();
+end;
+
+-- The entry is freed once its queue is empty and its last replay has left T,
+-- unless a command joins it in this cycle
+function Retires(): boolean;
+begin
+  return replay_active & entry[replay_entry].count = 0 & !ReplayInFlight() &
+         !(pipe.t.valid & !pipe.t.replay & pipe.t.line = entry[replay_entry].line);
+end;
+
+-- First filled entry after the given one, wrapping
+function NextFilled(after: Entry): Entry;
+var candidate: Entry;
+begin
+  for step: 1..ENTRY_COUNT do
+    candidate := (after + step) % ENTRY_COUNT;
+    if entry[candidate].state = FILLED then return candidate; end;
+  end;
+  error "no entry is filled";
+end;
+
+function AnyFilled(): boolean;
+begin
+  return exists i: Entry do entry[i].state = FILLED end;
+end;
+
+procedure GiveTurn(holder: Entry);
 begin
   for i: Entry do
-    if entry[i].state = FILLED & entry[i].count > 0 then return i; end;
+    if i != holder & entry[i].state = FILLED then
+      turns_waited[i] := turns_waited[i] + 1;
+    end;
   end;
-  error "no replay ready";
+  turns_waited[holder] := 0;
+  replays_waited[holder] := 0;
+  replay_active := true;
+  replay_entry := holder;
+  replay_turn := 0;
+end;
+
+-- Admission from X2
+
+function ReplayReady(): boolean;
+begin
+  return replay_active & entry[replay_entry].count > 0 & !TurnOver();
 end;
 
 function ReplayIssues(): boolean;
@@ -381,10 +456,14 @@ var
   tag_write: TagWrite;
   slot: RequestSlot;
   valid_before: array[Way] of boolean;
+  pass: boolean;
+  retire: boolean;
 begin
   -- Decide from the state at the start of the cycle
   valid_before := line_valid;
   replay := ReplayIssues();
+  pass := PassTurn();
+  retire := Retires();
   admit := Admits();
   outcome := OutcomeInT();
   if outcome = HIT then way := HitWay(); end;
@@ -442,10 +521,18 @@ begin
     undefine next_w.forward;
   end;
 
-  -- Issue a replay ahead of X2
+  -- Issue a replay ahead of X2, counting it against the turn and the
+  -- entries that wait
   Empty(next_a);
   if replay then
-    index := ReplayIndex();
+    index := replay_entry;
+    if replay_turn < REPLAY_TURN then replay_turn := replay_turn + 1; end;
+    suspended[index] := false;
+    for i: Entry do
+      if i != index & entry[i].state = FILLED then
+        replays_waited[i] := replays_waited[i] + 1;
+      end;
+    end;
     next_a.valid := true;
     next_a.replay := true;
     next_a.line := entry[index].line;
@@ -558,19 +645,43 @@ begin
     line_dirty[way] := false;
     entry[filled].state := FILLED;
     undefine entry[filled].fill_value;
+    turns_waited[filled] := 0;
+    replays_waited[filled] := 0;
     tag_write.valid := true;
     tag_write.way := way;
   end;
   tag_written[1] := tag_written[0];
   tag_written[0] := tag_write;
 
-  -- Free an entry whose queue has drained
-  for i: Entry do
-    if entry[i].state = FILLED & entry[i].count = 0 then
-      undefine entry[i];
-      entry[i].state := FREE;
-      entry[i].count := 0;
-    end;
+  -- Free the drained entry, which ends its turn. The broken victim rule
+  -- came with freeing the entry in the cycle its last command issues.
+  if FAULT = 2 then
+    retire := replay_active & entry[replay_entry].count = 0;
+  end;
+  if retire then
+    index := replay_entry;
+    undefine entry[index];
+    entry[index].state := FREE;
+    entry[index].count := 0;
+    replay_active := false;
+    suspended[index] := false;
+    turns_waited[index] := 0;
+    replays_waited[index] := 0;
+  end;
+
+  -- Pass the turn, or start one, at the next filled entry after the last
+  if pass then
+    suspended[replay_entry] := true;
+    GiveTurn(NextFilled(replay_entry));
+  elsif !replay_active & AnyFilled() then
+    GiveTurn(NextFilled(replay_entry));
+  end;
+
+  -- Forget the last holder once no entry is filled. Fills complete one a
+  -- cycle, so the next turn then has one candidate.
+  if !replay_active then
+    replay_entry := 0;
+    replay_turn := 0;
   end;
 
   -- Clock the stages
@@ -624,6 +735,14 @@ begin
   end;
   credits := CREDIT_COUNT;
   responses := 0;
+  replay_active := false;
+  replay_entry := 0;
+  replay_turn := 0;
+  for i: Entry do
+    suspended[i] := false;
+    turns_waited[i] := 0;
+    replays_waited[i] := 0;
+  end;
 end;
 
 -- One clock cycle for each rule. The environment returns a response credit,
@@ -746,6 +865,19 @@ invariant "dirty only when valid"
 invariant "credits conserved"
   credits + Holders() + responses = CREDIT_COUNT;
 
+invariant "a filled entry holds the turn or waits for it"
+  (AnyFilled() -> replay_active) &
+  (replay_active -> entry[replay_entry].state = FILLED) &
+  forall i: Entry do
+    (entry[i].state = FILLED & i != replay_entry) -> entry[i].count > 0
+  end;
+
+invariant "a filled entry waits for at most one turn of every other entry"
+  forall i: Entry do turns_waited[i] <= TURN_WAIT end;
+
+invariant "a filled entry waits for at most a full turn of every other entry"
+  forall i: Entry do replays_waited[i] <= REPLAY_WAIT end;
+
 invariant "commands of a line in flight stay distinguishable"
   VALUE_COUNT = 1 | forall l: Line do InFlight(l) <= VALUE_COUNT end;
 
@@ -758,7 +890,9 @@ invariant "every line ends with all its commands applied"
 liveness "the bank drains when commands stop" VALUE_COUNT > 1 | Idle();
 
 -- Paths that must be reached
-cover "result forwarded one ahead" pipe.e.valid & pipe.e.forward;
+-- Reached only with a queue of two or more, because a command right behind
+-- its line's last replay joins the queue
+cover "result forwarded one ahead" QUEUE_DEPTH = 1 | (pipe.e.valid & pipe.e.forward);
 cover "result bypassed two ahead"
   (OutcomeInT() = HIT | OutcomeInT() = REPLAY) & pipe.w.valid & pipe.w.line = pipe.t.line;
 cover "result bypassed three ahead"
@@ -769,8 +903,9 @@ cover "tag bypass decides"
     tag_written[0].valid & tag_written[0].way = v & line_valid[v] &
     (isundefined(pipe.t.tag_read[v]) | pipe.t.tag_read[v] != tag_sram[v])
   end;
+-- Reached only when the table has more entries than the set has ways
 cover "victim still being written"
-  HasUnread() & Writing(request[UnreadSlot()].way);
+  ENTRY_COUNT <= WAY_COUNT | (HasUnread() & Writing(request[UnreadSlot()].way));
 cover "queue full with X2 waiting on it"
   pipe.x2.valid & Pending(pipe.x2.line) & entry[PendingIndex(pipe.x2.line)].count = QUEUE_DEPTH;
 cover "miss behind the writeback of its line"
@@ -782,8 +917,15 @@ cover "two fills outstanding"
   exists i: Entry do exists j: Entry do
     i < j & entry[i].state = OUTSTANDING & entry[j].state = OUTSTANDING
   end end;
-cover "replay followed by a hit on its line"
+cover "replay followed by a new command to its line"
   pipe.t.valid & pipe.t.replay & IsNew(pipe.a) & pipe.a.line = pipe.t.line;
 -- Reached only when the table has more entries than the set has ways
 cover "entry waiting for a way"
   ENTRY_COUNT <= WAY_COUNT | exists i: Entry do entry[i].state = WAITING end;
+-- Reached only when a queue outlasts a turn
+cover "filled entry waiting through a whole turn"
+  QUEUE_DEPTH <= REPLAY_TURN | exists i: Entry do replays_waited[i] = REPLAY_TURN end;
+cover "turn passing with the queue not empty"
+  QUEUE_DEPTH <= REPLAY_TURN | PassTurn();
+cover "suspended entry resuming"
+  QUEUE_DEPTH <= REPLAY_TURN | (ReplayIssues() & suspended[replay_entry]);

@@ -32,6 +32,9 @@ package fsc_reference;
   localparam int HIT_LATENCY = 9;
   localparam longint OPEN_END = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  // Cycles by which a miss may be taken after the fill that answers it
+  localparam longint MISS_FILL_REACH = 400;
+
   // Command word, in the order of its bits
   typedef struct packed {
     bit [2:0]  opcode;
@@ -403,6 +406,7 @@ package fsc_reference;
     int     max_states;
     longint last_link_event;
     longint last_counted;
+    longint miss_fill_reach;
 
     function new(backing_memory memory_in);
       memory = memory_in;
@@ -414,6 +418,7 @@ package fsc_reference;
       outstanding = 0;
       outstanding_config = 0;
       max_states = 1;
+      miss_fill_reach = MISS_FILL_REACH;
       held_excused_responses = 0;
       held_excused_hits = 0;
       for (int b = 0; b < 4; b++) writeback_before_request[b] = -1;
@@ -666,7 +671,7 @@ package fsc_reference;
       end else begin
         filled = 0;
         foreach (completed[i])
-          if (completed[i] < record.answered_at && completed[i] > record.taken - 400) filled = 1;
+          if (completed[i] < record.answered_at && completed[i] > record.taken - miss_fill_reach) filled = 1;
         if (!filled)
           fail($sformatf("miss answered at cycle %0d without a fill of its line near it: %s",
                          record.answered_at, record.describe()));

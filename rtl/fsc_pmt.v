@@ -64,6 +64,7 @@ module fsc_pmt #(
     localparam [2:0] REQUEST_BEAT0 = 3'd3;
     localparam [2:0] REQUEST_BEAT1 = 3'd4;
     localparam [2:0] REQUEST_FILL = 3'd5;
+    localparam [3:0] REPLAY_TURN = 4'd8;
 
     // Index of the lowest set bit
     function [2:0] first_index;
@@ -74,6 +75,26 @@ module fsc_pmt #(
             for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
                 if (vector[bit_index]) begin
                     first_index = bit_index[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // Index of the next set bit after a given one, wrapping round
+    function [2:0] next_index;
+        input [7:0] vector;
+        input [2:0] after;
+        integer step;
+        reg [2:0] candidate;
+        reg       found;
+        begin
+            next_index = after;
+            found = 1'b0;
+            for (step = 1; step <= 8; step = step + 1) begin
+                candidate = after + step[2:0];
+                if (!found && vector[candidate]) begin
+                    next_index = candidate;
+                    found = 1'b1;
                 end
             end
         end
@@ -101,6 +122,7 @@ module fsc_pmt #(
 
     reg         replay_active_q;
     reg  [2:0]  replay_entry_q;
+    reg  [3:0]  replay_turn_q;
 
     reg  [2:0]  request_queue_q [0:7];
     reg  [2:0]  request_head_q;
@@ -124,6 +146,9 @@ module fsc_pmt #(
     wire [2:0]  free_entry;
     wire [25:0] replay_line;
     wire [4:0]  replay_count;
+    wire        others_filled;
+    wire        turn_over;
+    wire        pass_turn;
     wire        retire;
     wire [4:0]  retire_set;
     wire [7:0]  waiting;
@@ -185,12 +210,19 @@ module fsc_pmt #(
 
     // Replay one entry at a time and free it once its last replay has passed the tag stage
     assign replay_count = queue_count[5*replay_entry_q +: 5];
-    assign dequeue_valid = replay_active_q & (replay_count != 5'd0) & (~replay_staged | replay_issue);
+    assign dequeue_valid = replay_active_q & (replay_count != 5'd0) & ~turn_over & (~replay_staged | replay_issue);
     assign dequeue_entry = replay_entry_q;
     assign replay_line = entry_line_q[26*replay_entry_q +: 26];
     assign replay_set = replay_line[4:0];
     assign replay_way = entry_way_q[replay_entry_q];
     assign retire = replay_active_q & (replay_count == 5'd0) & ~replay_staged & ~lookup_replay & ~(lookup_new & match[replay_entry_q]);
+
+    // End a turn after eight replays while another filled entry waits, so that
+    // a line whose queue keeps taking commands cannot hold back the others.
+    // The entry keeps its line, way and queue, and replays again at its next turn.
+    assign others_filled = |(entry_filled_q & ~(8'd1 << replay_entry_q));
+    assign turn_over = replay_active_q & (replay_turn_q == REPLAY_TURN) & others_filled;
+    assign pass_turn = turn_over & (replay_count != 5'd0) & ~replay_staged & ~lookup_replay;
 
     // Hand the freed way to an entry waiting in the same set
     assign retire_set = replay_line[4:0];
@@ -242,17 +274,25 @@ module fsc_pmt #(
         end
     end
 
-    // Start replaying a filled entry
+    // Give the replay turn to filled entries round-robin, starting after the
+    // entry that replayed last
     always @(posedge clk) begin
         if (!rst_n) begin
             replay_active_q <= 1'b0;
             replay_entry_q <= 3'd0;
+            replay_turn_q <= 4'd0;
         end else begin
             if (retire) begin
                 replay_active_q <= 1'b0;
+            end else if (pass_turn) begin
+                replay_entry_q <= next_index(entry_filled_q, replay_entry_q);
+                replay_turn_q <= 4'd0;
             end else if (!replay_active_q && (|entry_filled_q)) begin
                 replay_active_q <= 1'b1;
-                replay_entry_q <= first_index(entry_filled_q);
+                replay_entry_q <= next_index(entry_filled_q, replay_entry_q);
+                replay_turn_q <= 4'd0;
+            end else if (dequeue_valid && (replay_turn_q != REPLAY_TURN)) begin
+                replay_turn_q <= replay_turn_q + 4'd1;
             end
         end
     end

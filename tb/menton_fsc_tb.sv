@@ -1414,6 +1414,8 @@ module menton_fsc_tb;
     run_stamp();
     wait_quiet("stamp part");
     run_held_replay();
+    wait_quiet("held_replay part");
+    run_replay_turns();
   endtask
 
   task automatic run_handover();
@@ -2013,6 +2015,223 @@ module menton_fsc_tb;
              cycle, worst);
   endtask
 
+  // Filled misses of one bank replay in turns. In each case the fill of line A returns first,
+  // and a stream of adds from one or four ports keeps A's queue from emptying while the fills
+  // of the other lines, each with commands queued, return one after another. Held misses sent
+  // first take entries ahead of the case's lines, and the order of the misses decides where A
+  // stands among them. In the last cases A is the bank's only filled miss, and its stream must
+  // keep the bank busy. Every case starts after a reset, with each line in a set of its own.
+  localparam int TURN_BOUND = 400;
+  localparam int TURN_LEAD = 16;
+  localparam int TURN_REACH = 1000;
+  localparam int TURN_ALONE_SLACK = 20;
+
+  typedef struct {
+    int bank;
+    int stream_ports;
+    int stream_port;
+    int fillers;
+    int a_position;
+    int others;
+    int queued [5];
+    int gap;
+    int adds;
+  } turns_plan;
+
+  // Pending-miss entry of a line whose fill the controller still owes
+  function automatic int held_entry(bit [27:0] line);
+    foreach (controller.jobs[i])
+      if (controller.jobs[i].line == line) return int'(controller.jobs[i].id[2:0]);
+    return -1;
+  endfunction
+
+  task automatic wait_fill(bit [27:0] line, int limit, string what);
+    int waited = 0;
+    while (!board.fill_completed.exists(line) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!board.fill_completed.exists(line))
+      board.fail($sformatf("%s: fill of line %07h not completed within %0d cycles of its release", what, line, limit));
+  endtask
+
+  task automatic replay_turns_case(int index, turns_plan plan, inout int worst, inout int measured, inout int alone_worst);
+    bit [27:0] fillers [$];
+    bit [27:0] lines [$];
+    bit [27:0] a_line;
+    int entries [$];
+    command_item first [$];
+    command_item stream [$];
+    longint start, t, a_fill, last_stream;
+    int set = 1;
+    int waited = 0;
+    int a_entry, stream_hits;
+    bit requested;
+    string what = $sformatf("replay_turns: case %0d, bank %0d", index, plan.bank);
+
+    if (board.outstanding == 0) wait_quiet("replay_turns before a reset");
+    check_hit_latency("replay_turns");
+    reset_block(3);
+    controller.latency_min = 4;
+    controller.latency_max = 4;
+
+    // Put each line in a set of its own and hold every fill
+    for (int i = 0; i < plan.fillers; i++) fillers.push_back(fresh(plan.bank, set++));
+    for (int i = 0; i <= plan.others; i++) begin
+      bit [27:0] line = fresh(plan.bank, set++);
+      if (i == plan.a_position) a_line = line;
+      else lines.push_back(line);
+    end
+    foreach (fillers[i]) controller.hold(fillers[i]);
+    foreach (lines[i]) controller.hold(lines[i]);
+    controller.hold(a_line);
+
+    // Send one miss a line, two cycles apart, then the rest of each queue from every port
+    t = soon(2);
+    foreach (fillers[i]) begin
+      void'(issue(1, OP_READ, fillers[i], 0, 0, t, 0));
+      t += 2;
+    end
+    for (int i = 0; i <= plan.others; i++) begin
+      int k = i > plan.a_position ? i - 1 : i;
+      if (i == plan.a_position) void'(issue(i % 4, OP_READ, a_line, 0, 0, t, 0));
+      else first.push_back(issue(i % 4, OP_ADD, lines[k], 1, 54'(100 * index + i), t, 0));
+      t += 2;
+    end
+    for (int k = 0; k < plan.others; k++)
+      for (int j = 1; j < plan.queued[k]; j++)
+        void'(issue((k + j) % 4, OP_ADD, lines[k], 3'(j + 1), 54'(1000 * index + 16 * k + j), t, 0));
+
+    // Wait for every line's fill request, since the stream fills A's queue and holds the bank
+    requested = 0;
+    while (!requested && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      requested = drivers_idle() && board.fill_requested.exists(a_line);
+      foreach (lines[k]) if (!board.fill_requested.exists(lines[k])) requested = 0;
+      foreach (fillers[k]) if (!board.fill_requested.exists(fillers[k])) requested = 0;
+    end
+    if (!requested) board.fail($sformatf("%s: stimulus: misses not all requested within 200 cycles", what));
+    a_entry = held_entry(a_line);
+    foreach (lines[k]) entries.push_back(held_entry(lines[k]));
+
+    // Stream adds to A, let A's fill go once its queue is full, then the others one after another
+    start = soon(2);
+    for (int i = 0; i < plan.adds; i++)
+      stream.push_back(issue(plan.stream_ports == 1 ? plan.stream_port : i % 4, OP_ADD, a_line, 3'(i), 54'(i + 1), start));
+    wait_until(start + TURN_LEAD);
+    controller.release_line(a_line);
+    wait_fill(a_line, 40, what);
+    a_fill = board.fill_completed.exists(a_line) ? board.fill_completed[a_line][0] : cycle;
+    foreach (lines[k]) begin
+      wait_cycles(plan.gap);
+      controller.release_line(lines[k]);
+      wait_fill(lines[k], 400, what);
+    end
+
+    // Drain the stream, then let the held misses go
+    waited = 0;
+    while (!(drivers_idle() && board.commands[stream[stream.size() - 1].id].answered) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    controller.release_all();
+    wait_answered("replay_turns drain");
+
+    // Measure each line's wait from the last beat of its fill to its first queued command's answer
+    stream_hits = 0;
+    last_stream = 0;
+    foreach (stream[i]) begin
+      command_record record = board.commands[stream[i].id];
+      if (record.hit()) stream_hits++;
+      if (record.answered_at > last_stream) last_stream = record.answered_at;
+    end
+    $display("%s: A in entry %0d, %0d held entries, %0d adds to A from %s, the last answered %0d cycles after A's fill, %0d of them hits",
+             what, a_entry, plan.fillers, stream.size(),
+             plan.stream_ports == 1 ? $sformatf("port %0d", plan.stream_port) : string'("ports 0 to 3"),
+             last_stream - a_fill, stream_hits);
+    foreach (first[k]) begin
+      command_record record = board.commands[first[k].id];
+      longint fill, answer;
+      int replays = 0;
+      if (!record.answered || !board.fill_completed.exists(lines[k])) continue;
+      fill = board.fill_completed[lines[k]][0];
+      answer = record.answered_at;
+      foreach (stream[i])
+        if (board.commands[stream[i].id].answered_at > fill && board.commands[stream[i].id].answered_at < answer) replays++;
+      measured++;
+      if (answer - fill > worst) worst = int'(answer - fill);
+      $display("%s: entry %0d with %0d queued, filled %0d cycles after A, first queued command answered %0d cycles after its fill, %0d of A's adds answered between",
+               what, entries[k], plan.queued[k], fill - a_fill, answer - fill, replays);
+      if (answer - fill > TURN_BOUND)
+        board.fail($sformatf("%s: first queued command of line %07h answered %0d cycles after the last beat of its fill at cycle %0d, more than %0d, while A's queue replayed",
+                             what, lines[k], answer - fill, fill, TURN_BOUND));
+      else if (last_stream <= answer)
+        board.fail($sformatf("%s: stimulus: A's last add answered at cycle %0d, before the first queued command of line %07h at cycle %0d",
+                             what, last_stream, lines[k], answer));
+    end
+    if (stream_hits > 0)
+      board.fail($sformatf("%s: stimulus: %0d of A's %0d adds hit, so A's queue emptied", what, stream_hits, stream.size()));
+
+    // Check A's pace alone: its turn never ends, so each bank cycle takes an add or replays one
+    if (plan.others == 0) begin
+      int excess = int'(last_stream - a_fill) - 2 * plan.adds;
+      if (excess > alone_worst) alone_worst = excess;
+      if (excess > TURN_ALONE_SLACK)
+        board.fail($sformatf("%s: A's %0d adds, with no other filled miss in the bank, answered %0d cycles after A's fill, more than two cycles an add and %0d, so the bank left cycles unused while A was its only filled miss",
+                             what, plan.adds, last_stream - a_fill, TURN_ALONE_SLACK));
+    end
+  endtask
+
+  task automatic run_replay_turns();
+    turns_plan plans [$];
+    int worst = 0;
+    int measured = 0;
+    int alone = 0;
+    int alone_worst = -1000;
+    watchdog_cycles = cycle + 16000;
+    controller.ready_percent = 100;
+
+    // A's adds join its queue for as long as the stream lasts, up to about 750 cycles after its
+    // fill at two bank cycles an add, which is beyond the model's usual reach for a miss.
+    board.miss_fill_reach = TURN_REACH;
+    plans.push_back('{bank: 0, stream_ports: 1, stream_port: 0, fillers: 0, a_position: 0, others: 1,
+                      queued: '{1, 0, 0, 0, 0}, gap: 4, adds: 300});
+    plans.push_back('{bank: 1, stream_ports: 4, stream_port: 0, fillers: 0, a_position: 1, others: 1,
+                      queued: '{3, 0, 0, 0, 0}, gap: 12, adds: 280});
+    plans.push_back('{bank: 2, stream_ports: 1, stream_port: 2, fillers: 0, a_position: 0, others: 2,
+                      queued: '{4, 2, 0, 0, 0}, gap: 0, adds: 300});
+    plans.push_back('{bank: 3, stream_ports: 4, stream_port: 0, fillers: 2, a_position: 1, others: 3,
+                      queued: '{2, 4, 3, 0, 0}, gap: 8, adds: 320});
+    plans.push_back('{bank: 0, stream_ports: 4, stream_port: 0, fillers: 4, a_position: 2, others: 2,
+                      queued: '{4, 1, 0, 0, 0}, gap: 20, adds: 300});
+    plans.push_back('{bank: 1, stream_ports: 1, stream_port: 3, fillers: 0, a_position: 4, others: 4,
+                      queued: '{4, 3, 4, 1, 0}, gap: 2, adds: 320});
+    plans.push_back('{bank: 2, stream_ports: 4, stream_port: 0, fillers: 0, a_position: 2, others: 5,
+                      queued: '{4, 4, 3, 4, 2}, gap: 0, adds: 340});
+    plans.push_back('{bank: 3, stream_ports: 1, stream_port: 1, fillers: 3, a_position: 1, others: 2,
+                      queued: '{1, 4, 0, 0, 0}, gap: 30, adds: 300});
+    plans.push_back('{bank: 0, stream_ports: 4, stream_port: 0, fillers: 5, a_position: 0, others: 0,
+                      queued: '{0, 0, 0, 0, 0}, gap: 0, adds: 200});
+    plans.push_back('{bank: 1, stream_ports: 1, stream_port: 1, fillers: 0, a_position: 0, others: 0,
+                      queued: '{0, 0, 0, 0, 0}, gap: 0, adds: 200});
+    plans.push_back('{bank: 2, stream_ports: 1, stream_port: 2, fillers: 3, a_position: 0, others: 0,
+                      queued: '{0, 0, 0, 0, 0}, gap: 0, adds: 200});
+    plans.push_back('{bank: 3, stream_ports: 4, stream_port: 0, fillers: 1, a_position: 0, others: 0,
+                      queued: '{0, 0, 0, 0, 0}, gap: 0, adds: 200});
+    plans.push_back('{bank: 2, stream_ports: 4, stream_port: 0, fillers: 0, a_position: 0, others: 0,
+                      queued: '{0, 0, 0, 0, 0}, gap: 0, adds: 200});
+    foreach (plans[i]) begin
+      replay_turns_case(i, plans[i], worst, measured, alone_worst);
+      if (plans[i].others == 0) alone++;
+    end
+    board.miss_fill_reach = MISS_FILL_REACH;
+    $display("replay_turns: %0d cases done at cycle %0d, %0d waiting misses, longest wait from a fill to its first answer %0d cycles against a bound of %0d",
+             plans.size(), cycle, measured, worst, TURN_BOUND);
+    $display("replay_turns: A alone in %0d cases, its adds answered at most %0d cycles later than two cycles an add after its fill, against %0d",
+             alone, alone_worst, TURN_ALONE_SLACK);
+  endtask
+
   initial begin
     bit [63:0] base_seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2057,6 +2276,7 @@ module menton_fsc_tb;
       "starvation": run_starvation();
       "stamp":    run_stamp();
       "held_replay": run_held_replay();
+      "replay_turns": run_replay_turns();
       default:    board.fail($sformatf("unknown test %s", test_name));
     endcase
 
