@@ -719,20 +719,27 @@ macros and pins frozen. It may add at most 300 cells and move at most 1% of
 instances (about 500 at 50,000 cells, estimate), and it is proved equivalent
 to the patched RTL and signed off to the same targets.
 
-Four ALUs at about 68 new gates each would take 272 of the 300 cells. The
-patch is therefore planned as swaps of each bit's result-select cell for one
-with an extra OR input, with spare cells placed beside each ALU after global
-placement as the fallback. Each ALU's region keeps some free area.
+The patch ORs one saturation flag into the 64 result bits and into the 32
+bits of the stamp that T forwards, and derives the flag from the byte-add
+bit, bit 63 of the old word and bit 63 of the sum. A trial synthesis (run
+E01) added 73 cells an ALU, 292 of the 300, before any buffer, tie or hold
+cell of the layout. The base therefore carries what the revision needs:
 
-The OR lies on the forwarding loop. The patch alone is synthesized at the
-first synthesis to measure its delay and cell count. The base then keeps that
-delay plus 30 ps of setup slack on every path into ``fwd_word_q``. The plan's
-estimate of the delay is about 65 ps (61 to 80 ps with derate), so the reserve
-is about 95 to 110 ps until the measured figure replaces it. When you read a
-run record, compare the forwarding loop's slack with this reserve, not with
-zero. The trial of the
-saturating revision, run on an early routed base, records the cells added,
-instances moved and the loop's slack.
+- The forwarded stamp is a kept net (``(* keep *)``), so that its 32 bits
+  exist in every netlist of the base as the point where the OR goes.
+- 124 spare cells beside each ALU: 104 two-input ORs and four each of AND3,
+  NOR2, inverter, AO21 and a x4 buffer, 496 in all, with one tie-low cell for
+  every eight spares (64). Global placement puts them on a grid at the
+  centroid of the ALU's forwarding registers, and repairs leave them alone.
+  The ECO takes ORs and gates from them, so that its own new cells are
+  mainly the flag's buffers and the repairs' cells.
+
+The OR lies on the forwarding loop, and through the stamp on the paths from
+the execute stage into ``t_refill_q``. Run E01 measured the patch's added
+delay at 71 ps into ``fwd_word_q`` and 68 ps into ``t_refill_q``. The base
+keeps that delay plus 30 ps of setup slack on both after routing, 101 ps and
+98 ps, and every run record gives both beside the loops. When you read a run
+record, compare these slacks with the reserves, not with zero.
 
 
 Floorplan

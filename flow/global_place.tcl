@@ -105,6 +105,70 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Place spare cells beside each ALU for the saturating revision, whose ECO
+# ORs a saturation flag into the 64 result bits and the 32 forwarded stamp
+# bits of each ALU. Their inputs are tied low, a tie cell for every few
+# spares, and repairs leave them alone.
+set db [ord::get_db]
+set spare_count 0
+for {set bank 0} {$bank < 4} {incr bank} {
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_bank_$bank\[./\]u_alu\[./\]fwd_word_q*" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    error "no forwarding registers in bank $bank to place spares beside"
+  }
+  set center_x [expr {$sum_x / $registers}]
+  set center_y [expr {$sum_y / $registers}]
+  set index 0
+  set tie_net ""
+  set tie_nets {}
+  foreach {master_name count} $::env(SPARE_CELLS) {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no spare cell master $master_name"
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set column [expr {$index % $::env(SPARE_COLUMNS)}]
+      set row [expr {$index / $::env(SPARE_COLUMNS)}]
+      set x [expr {$center_x + [to_dbu [expr {($column - $::env(SPARE_COLUMNS) / 2.0) * $::env(SPARE_PITCH_X)}]]}]
+      set y [expr {$center_y + [to_dbu [expr {($row - 4) * $::env(SPARE_PITCH_Y)}]]}]
+      if {$index % $::env(SPARE_TIE_FANOUT) == 0} {
+        set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] eco_spare_${bank}_tie_$index]
+        set tie_net [odb::dbNet_create $block eco_spare_${bank}_low_$index]
+        [$tie findITerm L] connect $tie_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        lappend tie_nets $tie_net
+      }
+      set spare [odb::dbInst_create $block $master eco_spare_${bank}_$index]
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $spare setLocation $x $y
+      $spare setPlacementStatus PLACED
+      $spare setDoNotTouch 1
+      incr index
+      incr spare_count
+    }
+  }
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
+  puts [format "spares: %d cells beside bank %d's ALU at %.1f, %.1f um" $index $bank [to_um $center_x] [to_um $center_y]]
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -55,6 +55,14 @@ export SCAN_CLOCK_PENALTY ?= 12
 
 # Placement
 export REGION_NET_FANOUT ?= 40
+# Spares for the saturating revision: 96 ORs an ALU and the flag's few gates and buffers
+export SPARE_CELLS      ?= OR2x2_ASAP7_75t_L 104 AND3x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 \
+	AO21x1_ASAP7_75t_L 4 BUFx4_ASAP7_75t_L 4
+export SPARE_TIE        ?= TIELOx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT ?= 8
+export SPARE_COLUMNS    ?= 16
+export SPARE_PITCH_X    ?= 1.0
+export SPARE_PITCH_Y    ?= 0.54
 export PLACE_DENSITY    ?= 0.62
 export PLACE_SEED       ?= 1
 export PLACE_SETUP_MARGIN ?= 130

@@ -47,7 +47,7 @@ module fsc_alu (
     wire [31:0] way_elapsed [0:1];
     wire [63:0] lookup_word;
     wire        forward_match;
-    wire [31:0] forward_stamp;
+    (* keep *) wire [31:0] forward_stamp;
     wire [31:0] elapsed_forward;
     wire [31:0] elapsed;
     wire [31:0] refill;
