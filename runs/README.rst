@@ -93,6 +93,19 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - +217.7
      - +146.8
+   * - `R03 <r03_base_closure.rst>`_
+     - 05545f8
+     - routed GDS and the whole sign-off run, with replay turns, bank
+       regions and spare cells; the base of the saturating revision
+     - 97,468 placed before the tree, 6,260 hold buffers added
+     - +48.3
+     - 0
+     - +6.8 (fast)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - +148.1 (stamp paths +143.9)
+     - +144.3
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.
