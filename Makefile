@@ -130,15 +130,19 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_LOGS)/9_gds.log 2>&1
 
-# Hand-off views: abstract, a timing view for each corner, netlist, SPEF, constraints and GDS
+# Hand-off views: abstract, a timing view and the constraints of both modes for
+# each corner, netlist, SPEF and GDS
+HANDOFF_LOGS ?= $(LAYOUT_LOGS)
 .PHONY: handoff
 handoff: $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib
 
-$(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds flow/handoff.tcl $(FLOW_COMMON)
-	HANDOFF_CORNER=slow $(call layout_run,flow/handoff.tcl,$(LAYOUT_LOGS)/10_handoff_slow.log)
+$(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/func.sdc constraints/shift.sdc \
+		flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_CORNER=slow $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_slow.log)
 
 $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib: $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib
-	HANDOFF_CORNER=fast $(call layout_run,flow/handoff.tcl,$(LAYOUT_LOGS)/10_handoff_fast.log)
+	HANDOFF_CORNER=fast $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_fast.log)
 
 # Picture of the final layout
 $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl

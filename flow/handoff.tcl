@@ -11,13 +11,16 @@ set handoff $layout_dir/handoff
 file mkdir $handoff
 
 # Read this corner's libraries and the final database
+set libraries {}
 foreach vt $::env(LAYOUT_VT) {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${suffix}_nldm_2\[12\]*.lib*]] {
     read_liberty $lib
+    lappend libraries $lib
   }
 }
 foreach macro $::env(LAYOUT_MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
+  lappend libraries $platform/lib/NLDM/$macro.lib
 }
 read_db $layout_dir/final.odb
 
@@ -37,7 +40,150 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name menton_fsc_$corner $handoff/menton_fsc_$corner.lib
 puts "wrote $handoff/menton_fsc_$corner.lib"
 
-# Write the abstract, the netlist and the constraints once
+# The block's constraints give every port delay against the clock arrival at
+# a register of the routed tree, which only the sign-off's helper finds. The
+# hand-off constraints give each delay as a number against the clock edge at
+# the clk pin instead, taken from that register's arrival in this session, so
+# they are written for each corner.
+
+# Render one constraint word, leaving object queries as they were written
+proc sdc_word {word} {
+  if {[string match {\[*\]} $word]} {
+    return $word
+  }
+  return [list $word]
+}
+
+# Record each constraint of the file being read, and give a query back as text
+proc record_constraint {name args} {
+  if {[string match get_* $name] || [string match all_* $name]} {
+    return "\[[join [concat $name [lmap word $args {sdc_word $word}]]]\]"
+  }
+  lappend ::recorded [concat [list $name] $args]
+  return ""
+}
+
+# Move a port delay from the reference register to the clock edge at the pin.
+# The sign-off's timer takes the register's late arrival for a -max delay and
+# its early one for a -min delay, on inputs and outputs alike. The router's
+# timer reads an output delay's reference as a capture clock instead (early
+# for -max, with credit for the shared clock path), so its own slacks on
+# the block's constraints differ from these on outputs.
+proc delay_as_number {command early late} {
+  set at [lsearch -exact $command -reference_pin]
+  if {$at < 0} {
+    return $command
+  }
+  set command [lreplace $command $at [expr {$at + 1}]]
+  set sign [expr {[lindex $command 0] eq "set_input_delay" ? 1 : -1}]
+  foreach {side arrival} [list -max $late -min $early] {
+    set at [lsearch -exact $command $side]
+    if {$at >= 0} {
+      set value [expr {[lindex $command $at+1] + $sign * $arrival}]
+      return [lreplace $command $at+1 $at+1 [format %.2f $value]]
+    }
+  }
+  error "handoff: [lindex $command 0] with a reference pin but neither -max nor -min"
+}
+
+# Write a mode's constraints with every port delay as a number. The file is
+# read paragraph by paragraph in an interpreter of its own, whose unknown
+# commands are recorded, so that variables and expressions come out as
+# values. A paragraph that sets no constraint, such as the helper's, is left out.
+proc write_handoff_sdc {source target head early late} {
+  set reader [interp create]
+  interp alias $reader record_constraint {} record_constraint
+  interp alias $reader at_mean_arrival {} apply {{clock} {list -clock $clock -reference_pin mean}}
+  $reader eval {
+    rename source {}
+    proc source {path} {}
+    proc unknown {args} { record_constraint {*}$args }
+  }
+  set channel [open $source]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  lappend lines ""
+  set text $head
+  set paragraph ""
+  set emitted 0
+  set command ""
+  foreach line $lines {
+    if {$command eq "" && [string trim $line] eq ""} {
+      if {$emitted} {
+        append text "\n" $paragraph
+      }
+      set paragraph ""
+      set emitted 0
+      continue
+    }
+    if {$command eq "" && [string match "#*" [string trim $line]]} {
+      append paragraph $line "\n"
+      continue
+    }
+    append command $line "\n"
+    if {![info complete $command]} {
+      continue
+    }
+    set ::recorded {}
+    $reader eval $command
+    set command ""
+    foreach constraint $::recorded {
+      set constraint [delay_as_number $constraint $early $late]
+      append paragraph [join [lmap word $constraint {sdc_word $word}]] "\n"
+      if {[lindex $constraint 0] eq "create_clock"} {
+        set clock [lindex $constraint [lsearch -exact $constraint -name]+1]
+        append paragraph "set_propagated_clock \[get_clocks $clock\]\n"
+      }
+      incr emitted
+    }
+  }
+  interp delete $reader
+  set channel [open $target w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Read each mode's constraints with the tree built, find the register whose
+# clock arrives nearest the mean, and write the hand-off constraints
+set ::clock_tree_built 1
+set stamp [clock format [file mtime $layout_dir/final.odb] -format "%Y-%m-%d %H:%M"]
+set titles {func "functional mode" shift "scan shift mode"}
+foreach mode {func shift} {
+  # The first mode takes over the session's scene; a later one needs its own
+  read_sdc -mode $mode constraints/$mode.sdc
+  if {$mode ne "func"} {
+    define_scene $mode -mode $mode -liberty $libraries
+  }
+  set words [at_mean_arrival clk]
+  if {[llength $words] != 4} {
+    error "handoff: no clock arrival at the registers in mode $mode, so the port delays cannot be set"
+  }
+  set reference [lindex $words 3]
+  set early [get_property $reference arrival_min_rise]
+  set late [get_property $reference arrival_max_rise]
+  set mean [mean_clock_arrival clk]
+  set head [format {# Menton-FSC hand-off constraints, %s, %s corner
+# Generated by flow/handoff.tcl (make handoff) from %s of %s.
+# Do not edit: make handoff writes it again.
+
+# Every port delay counts from the clock edge at the clk pin. It is the port
+# budget of the block's sign-off constraints, which count from the clock
+# arrival at the register nearest the mean of the routed tree, plus that
+# arrival for an input or less it for an output. The register is
+# %s, whose
+# clock arrives at %.2f ps early and %.2f ps late at this corner with the
+# derates below (mean of the registers %.2f ps). As in the sign-off's timing,
+# -max delays take the late arrival and -min delays the early one. The
+# delays hold only with the clock propagated through the block's tree, and
+# only at this corner.
+} [dict get $titles $mode] $corner $layout_dir/final.odb $stamp [get_full_name $reference] $early $late $mean]
+  set target $handoff/menton_fsc_${mode}_$corner.sdc
+  write_handoff_sdc constraints/$mode.sdc $target $head $early $late
+  puts [format "wrote %s: reference %s, early %.2f ps, late %.2f ps, mean %.2f ps" \
+    $target [get_full_name $reference] $early $late $mean]
+}
+
+# Write the abstract, the netlist and the GDS once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/menton_fsc.lef
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,9 +192,6 @@ if {$corner eq "slow"} {
     }
   }
   write_verilog $handoff/menton_fsc.v
-  foreach mode {func shift} {
-    file copy -force constraints/$mode.sdc $handoff/menton_fsc.$mode.sdc
-  }
   file copy -force $layout_dir/final.gds $handoff/menton_fsc.gds
-  puts "wrote the abstract, netlist, constraints and GDS in $handoff"
+  puts "wrote the abstract, netlist and GDS in $handoff"
 }

@@ -1,0 +1,480 @@
+Menton-FSC integration notes
+============================
+
+Menton-FSC is delivered as a flat hard block in ASAP7, a die of 265.41 x
+166.86 um with 20 register-file macros, synthesized to 85,754 cells in run
+R03.
+It has one clock, ``clk``, at 900 MHz in function and 100 MHz in scan shift,
+one synchronous reset and two supply nets. Every signal port is registered
+inside the block. The ports, commands and registers are specified in the
+*Menton-FSC interface*, and this guide gives what you need to place, clock,
+power and test the block in the chip. Each figure names the run that made it:
+R03 is the base revision's signed-off layout, and R02 the one before it.
+
+``make handoff`` writes the views into ``handoff/`` beside the layout's final
+database.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``menton_fsc.lef``
+     - Abstract: the outline, the pins, and M1 to M9 blocked over the whole
+       block
+   * - ``menton_fsc_slow.lib``, ``menton_fsc_fast.lib``
+     - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner (FF), functional mode with ``scan_en`` at 0, without derate,
+       uncertainty, load or driver at the ports. The tree's insertion delay
+       is given as the ``min_clock_tree_path`` and ``max_clock_tree_path``
+       arcs of ``clk``
+   * - ``menton_fsc_func_slow.sdc``, ``menton_fsc_func_fast.sdc``,
+       ``menton_fsc_shift_slow.sdc``, ``menton_fsc_shift_fast.sdc``
+     - Constraints of the modes ``func`` and ``shift`` for each corner, with
+       the port delays as numbers (see `Clock and port timing`_)
+   * - ``menton_fsc.v``
+     - Netlist without taps and fill
+   * - ``menton_fsc.spef``
+     - Parasitics extracted from the final database
+   * - ``menton_fsc.gds``
+     - Layout, with the register-file macros as empty cells
+
+
+Pins
+----
+
+Command pins are on the west edge and response pins on the east edge, each
+port in its own quarter of the edge with port 0 at the north end. The memory
+link takes the north edge, and clock, reset and scan are on the south edge.
+Signal pins are 0.024 um wide on the die edge, on M4 on the west and east
+edges and on M5 on the north and south edges. Within a port the bits follow
+no fixed order, so take each pin from the LEF.
+
+The table gives the stretch of the edge that each group may take and where
+its pins lie in run R03's routed layout, in um from the south-west corner of
+the die.
+
+.. list-table:: Signal pins (run R03)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Stretch
+     - Pins
+   * - ``cmd0_valid``, ``cmd0_data``, ``cmd0_ready``
+     - west
+     - M4
+     - y 123.15 to 162.86
+     - y 123.18 to 132.49
+   * - ``cmd1_*``
+     - west
+     - M4
+     - y 83.43 to 123.15
+     - y 83.44 to 92.75
+   * - ``cmd2_*``
+     - west
+     - M4
+     - y 43.72 to 83.43
+     - y 47.44 to 65.58
+   * - ``cmd3_*``
+     - west
+     - M4
+     - y 4.00 to 43.72
+     - y 34.38 to 43.69
+   * - ``rsp0_valid``, ``rsp0_data``, ``rsp0_tag``, ``rsp0_status``
+     - east
+     - M4
+     - y 123.15 to 162.86
+     - y 123.18 to 133.26
+   * - ``rsp1_*``
+     - east
+     - M4
+     - y 83.43 to 123.15
+     - y 83.44 to 123.08
+   * - ``rsp2_*``
+     - east
+     - M4
+     - y 43.72 to 83.43
+     - y 43.79 to 83.34
+   * - ``rsp3_*``
+     - east
+     - M4
+     - y 4.00 to 43.72
+     - y 36.40 to 43.69
+   * - ``mem_req_*`` (293 pins)
+     - north
+     - M5
+     - x 4.00 to 261.41
+     - x 71.34 to 161.00
+   * - ``mem_fill_*`` (264 pins)
+     - north
+     - M5
+     - x 4.00 to 261.41
+     - x 81.52 to 146.41
+   * - ``clk``, ``scan_en``, ``rst_n``
+     - south
+     - M5
+     - x 126.71 to 138.71
+     - x 126.73, 129.71 and 134.51
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - x 4.00 + 16.09 i to 20.09 + 16.09 i
+     - see `Scan`_
+
+The supply pins are described in `Power`_.
+
+
+Clock and port timing
+---------------------
+
+``clk`` enters at the south edge and feeds one clock tree inside the block.
+The registers see it well after the pin, and the port budgets count from
+their mean clock arrival, not from the pin. The table gives the tree of run
+R03 after routing, timed with the sign-off's 5% derates, each arrival the
+mean of its early and late values.
+
+.. list-table:: Clock arrival after the pin (run R03, routed)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - Registers (32,514), earliest to latest
+     - 301.7 to 340.5 ps
+     - 183.5 to 207.0 ps
+   * - Registers, mean
+     - 314.9 ps
+     - 191.9 ps
+   * - Registers, spread
+     - 38.8 ps
+     - 23.5 ps
+   * - Port registers (1,654), largest offset from the mean
+     - 9.8 ps
+     - 6.3 ps
+   * - Register-file clock pins (40), earliest to latest
+     - 236.0 to 257.9 ps
+     - 145.6 to 156.7 ps
+
+The external delays of the specification are the time that your side of each
+port may take, counted from the block's mean register clock arrival. The
+block keeps the specification's clock uncertainty (33 ps for setup, 8 ps for
+hold) and its 5% derates within its own part. You therefore clock the
+registers that talk to the block at that mean arrival, so the block's
+``clk`` pin must get its edge earlier than they do by the tree's insertion
+delay, about 315 ps at the slow corner and 192 ps at the fast one (R03).
+Every picosecond by which your registers' clock departs from the block's mean
+arrival comes off the setup budget of the ports in one direction and off the
+hold budget of the ports in the other. If you clock your registers together with the block's pin instead, an
+input changes about 180 ps (fast corner) before the block's registers take
+it, and only your own path delay holds it.
+
+The hand-off constraints give every port delay as a number against the clock
+edge at the ``clk`` pin, one file for each mode and corner. Each is the
+budget moved by the clock arrival at the register nearest the mean, as the
+block's sign-off times it with its derates: in run R03 that register's clock
+arrives at 290.73 ps early and 338.94 ps late at the slow corner, and at
+178.09 ps and 205.59 ps at the fast one. A ``-max`` delay moves by the late
+arrival and a ``-min`` delay by the early one, added for an input and taken
+off for an output. The numbers hold only with the block's clock propagated
+through its tree, which the files set.
+
+.. list-table:: Port budgets and hand-off delays in function (run R03, ps)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Slow corner, max and min
+     - Fast corner, max and min
+     - Setup slack, slow corner
+     - Hold slack, fast corner
+   * - ``cmdN_valid``, ``cmdN_data``
+     - 440
+     - 778.94, 290.73
+     - 645.59, 178.09
+     - 69.53
+     - 17.03
+   * - ``cmdN_ready``
+     - 440
+     - 101.06, -290.73
+     - 234.41, -178.09
+     - 444.56
+     - 58.00
+   * - ``rspN_*``
+     - 500
+     - 161.06, -290.73
+     - 294.41, -178.09
+     - 289.76
+     - 46.98
+   * - ``mem_fill_*`` in, ``mem_req_ready``
+     - 600
+     - 938.94, 290.73
+     - 805.59, 178.09
+     - 52.44
+     - 18.51
+   * - ``mem_req_*`` out, ``mem_fill_ready``
+     - 600
+     - 261.06, -290.73
+     - 394.41, -178.09
+     - 222.86
+     - 52.60
+   * - ``rst_n``, ``scan_in``
+     - 555.5 (half the period)
+     - 894.44, 290.73
+     - 761.09, 178.09
+     - 161.62
+     - 17.20
+   * - ``scan_out``
+     - 555.5 (half the period)
+     - 216.56, -290.73
+     - 349.91, -178.09
+     - 319.55
+     - 46.61
+
+The slacks are the worst of each group with the hand-off constraints on run
+R03's routed block and its extracted wires, in the sign-off's timer. Setup
+binds at the slow corner and hold at the fast one, and the other corner has
+more of each. With the block's own sign-off constraints the same timer gives
+every port within 0.32 ps of these, which is the difference between the
+reference registers that it and the router pick. The router's timer gives the
+hand-off constraints' input setup slacks up to 4.1 ps lower. It also reads
+the reference of an output delay as the clock of a capturing register (early
+for setup and late for hold, less the clock path that it shares with the
+output register), so on the block's own constraints it gives output slacks
+23.9 to 40.2 ps lower than on the hand-off ones at the slow corner, and 13.8
+to 23.0 ps lower at the fast one. The block meets both readings.
+
+In scan shift every port has 40% of the 10 ns period, 4,000 ps, and the
+hand-off delays move by the same arrivals.
+
+
+Power
+-----
+
+The block's supply pins are its M9 straps, vertical, 1.6 um wide and running
+from y 1.07 to 165.79 um. In run R03 there are 25 VSS straps with their
+centers at x = 3.08 + 10.8 k um (k = 0 to 24) and 24 VDD straps at x = 5.68 +
+10.8 k um (k = 0 to 23), so each VDD strap stands 2.6 um east of a VSS strap,
+with 1.0 um between them. The abstract blocks M9 everywhere else over the
+block, so your grid lands on the straps from the layer above, through V9.
+
+Below the pins, the block's grid carries the supply down to the rails.
+
+.. list-table:: Block grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each net
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M5
+     - vertical
+     - 0.12 um
+     - 4.32 um, 2.16 um over the data macros, 0.72 um over the tag macros
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+
+The block's share of the static drop is its drop from the M9 straps to the
+cells, with every strap held at the supply along its whole length. Whatever
+your grid loses on the way to the straps adds to it, so join every strap of
+both nets, as often along its length as your grid allows. Run R03's sign-off
+gave 1.86% of the supply on VDD and 1.76% on VSS, both at a tag macro,
+against the specification's 2% for each rail. It was computed at the typical
+corner on the workload's activity, at which the block drew 165.5 mW.
+
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+three cycles of ``clk``. It is timed as a synchronous input, with half the
+period as its external delay, so drive it from a register on ``clk``. Inside,
+it is retimed by two registers in the south strip. Every ``cmdN_ready``,
+``mem_fill_ready`` and ``mem_req_valid`` goes low from the first of them, one
+edge before the reset reaches the logic, so no port takes a transfer while
+the logic behind it is in reset. ``cmdN_ready`` and ``mem_fill_ready`` rise
+within four cycles after ``rst_n`` is first sampled high, and a command
+offered from that first cycle on is taken when ``cmdN_ready`` rises.
+
+A reset drops every command in flight without a response and invalidates
+every line without writing it back. The memory controller must be reset
+together with the block by the same ``rst_n`` and discard every fill it still
+owes and any writeback of which it has taken only the first beat, because the
+block reuses request IDs after a reset.
+
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``. The register-file macros are not on the
+chains. The flip-flops are split from west to east into 16 slices of equal
+count, one chain each, and each chain has its two pins in its own sixteenth
+of the south edge, chain 0 at the west end.
+
+.. list-table:: Scan chains (run R03)
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+   * - 0
+     - 2,032
+     - 4.04
+     - 20.08
+   * - 1
+     - 2,032
+     - 20.17
+     - 36.11
+   * - 2
+     - 2,032
+     - 36.20
+     - 52.24
+   * - 3
+     - 2,032
+     - 52.33
+     - 66.73
+   * - 4
+     - 2,032
+     - 68.36
+     - 82.28
+   * - 5
+     - 2,032
+     - 84.49
+     - 100.33
+   * - 6
+     - 2,032
+     - 100.62
+     - 116.46
+   * - 7
+     - 2,033
+     - 116.65
+     - 128.75
+   * - 8
+     - 2,032
+     - 132.78
+     - 148.72
+   * - 9
+     - 2,032
+     - 148.81
+     - 161.87
+   * - 10
+     - 2,032
+     - 164.94
+     - 169.16
+   * - 11
+     - 2,032
+     - 180.97
+     - 181.36
+   * - 12
+     - 2,032
+     - 197.10
+     - 198.06
+   * - 13
+     - 2,032
+     - 213.23
+     - 214.48
+   * - 14
+     - 2,032
+     - 229.26
+     - 229.45
+   * - 15
+     - 2,033
+     - 261.23
+     - 245.39
+
+The scan flip-flops have an inverted output only, so the data inverts at every
+flip-flop of a chain, and a chain's polarity from ``scan_in`` to
+``scan_out`` follows from the netlist. You shift with ``scan_en`` high and
+``clk`` at 100 MHz, where a load of 2,033 cycles takes 20.3 us. While
+``scan_en`` is high every clock gate passes the clock. In function
+``scan_en`` must be low, and ``scan_out`` is then undefined. A shift leaves
+every flip-flop, the valid bits included, in an arbitrary state, so you must
+reset the block before it serves commands again.
+
+``scan_en`` drives the scan enables and the clock gates' test enables through
+a buffer tree of its own, 32,879 pins in run R03. Both modes hold ``scan_en``
+constant, so neither times a change of it. With ``scan_en`` set free in the
+shift constraints, its change reaches the last of those pins 930 ps after
+the edge at the ``clk`` pin (R03, slow corner), so a change one shift cycle
+ahead of the edge that must see it keeps more than 9 ns in hand.
+
+
+Register-file timing views
+--------------------------
+
+The kit's register-file macros (``fakeregfile_128x64`` and
+``fakeregfile_32x46``) have a typical timing view only, the same at every
+corner. The block times them with a derate of 10%, twice that of the other
+cells, but every figure that involves them stays an estimate. The following
+rest on these views:
+
+- the setup and hold of every path into and out of a macro, in the sign-off
+  and in both timing views, among them the tag stage's paths from the
+  macros' 218 ps clock-to-output;
+- the lead of the macros' clock pins over the registers that drive their
+  inputs, on which hold at their inputs relies (R03: 33.0 to 46.5 ps at the
+  fast corner, 54.6 to 81.0 ps at the slow one);
+- the macros' power (2 mW for each data macro and 1 mW for each tag macro, by
+  the specification) in the power and the static drop.
+
+The port budgets do not depend on them, because every port path runs between
+a pin and a register. The kit has no layout of the macros either, so the
+hand-off GDS holds them as empty cells, and the chip's GDS must bring their
+layouts.
+
+
+Revisions
+---------
+
+The block ships in two revisions with the same ports, pins and hit latency
+(9 cycles for an uncontended hit). They differ only in byte add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behavior
+     - Base revision
+     - Saturating revision
+   * - Byte add whose sum exceeds 2^64 - 1
+     - Wraps modulo 2^64
+     - Leaves the word at all ones
+   * - Response status bit 3
+     - Always 0
+     - Set by a byte add that saturated
+   * - ``ID`` register
+     - 0x4D460001
+     - 0x4D460001
+
+Choose the base revision where the engines take byte counts modulo 2^64, for
+example as differences of two readings. Choose the saturating revision where
+a count must never appear to fall back, and where an engine should learn from
+status bit 3 that its counter has stopped. The ``ID`` register reads the same
+in both, so software cannot tell them apart, and you must record which one
+each instance is.
+
+The saturating revision is built by an ECO from the base's routed database
+(run R03), which changes ``fsc_alu`` only, with the clock tree, the macros and
+the pins left as they are. It may add at most 300 cells and move at most 1%
+of the instances, and it must be signed off to the same targets as the base.
+Its own figures and hand-off views are not yet given in this guide.
