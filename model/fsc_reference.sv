@@ -35,6 +35,9 @@ package fsc_reference;
   // Cycles by which a miss may be taken after the fill that answers it
   localparam longint MISS_FILL_REACH = 400;
 
+  // Revision under test, set once from +revision before the first command
+  bit saturating = 1'b0;
+
   // Command word, in the order of its bits
   typedef struct packed {
     bit [2:0]  opcode;
@@ -108,6 +111,18 @@ package fsc_reference;
     return x ^ (x >> 31);
   endfunction
 
+  // Carry out of bit 63 of a byte add
+  function automatic bit byte_add_carries(bit [63:0] word, bit [53:0] operand);
+    bit [64:0] sum;
+    sum = {1'b0, word} + {11'd0, operand};
+    return sum[64];
+  endfunction
+
+  // Status bit 3 of a command applied to a word
+  function automatic bit overflows(command_t command, bit [63:0] word);
+    return saturating && command.opcode == OP_BYTE_ADD && byte_add_carries(word, command.operand);
+  endfunction
+
   // Word after a data command, and the meter verdict
   function automatic bit [63:0] apply_command(command_t command, bit [63:0] word, bit [31:0] now,
                                               output bit conform);
@@ -116,7 +131,7 @@ package fsc_reference;
     case (command.opcode)
       OP_READ: result = word;
       OP_ADD: result = word + {{10{command.operand[53]}}, command.operand};
-      OP_BYTE_ADD: result = word + {10'd0, command.operand};
+      OP_BYTE_ADD: result = overflows(command, word) ? '1 : word + {10'd0, command.operand};
       OP_METER: begin
         bit [31:0] tokens, stamp, burst, elapsed, refill;
         bit [15:0] length;
@@ -502,8 +517,10 @@ package fsc_reference;
       else if (record.expect_latency >= 0 && cycle - record.taken != record.expect_latency)
         fail($sformatf("response at cycle %0d after %0d cycles, expected %0d: %s",
                        cycle, cycle - record.taken, record.expect_latency, record.describe()));
-      if (status[STATUS_OVERFLOW])
-        fail($sformatf("reserved status bit 3 set at cycle %0d: %s", cycle, record.describe()));
+      if (status[STATUS_OVERFLOW] && !saturating)
+        fail($sformatf("status bit 3 set at cycle %0d in the base revision: %s", cycle, record.describe()));
+      else if (status[STATUS_OVERFLOW] && record.command.opcode != OP_BYTE_ADD)
+        fail($sformatf("status bit 3 set at cycle %0d for a command other than a byte add: %s", cycle, record.describe()));
 
       if (cycle - record.taken != HIT_LATENCY) port_late[port].push_back(cycle);
       if (latency_suspects.size() > 0) settle_late_responses(0);
@@ -711,7 +728,9 @@ package fsc_reference;
         return 0;
 
       expected = apply_command(record.command, state.value, record.now(), conform);
-      if (expected !== record.data || conform !== record.status[STATUS_CONFORM]) return 0;
+      if (expected !== record.data || conform !== record.status[STATUS_CONFORM]
+          || overflows(record.command, state.value) !== record.status[STATUS_OVERFLOW])
+        return 0;
       next = state.copy();
       next.value = record.data;
       next.index[port]++;
@@ -845,8 +864,9 @@ package fsc_reference;
           bit [63:0] expected;
           bit conform;
           expected = apply_command(record.command, stuck.value, record.now(), conform);
-          fail($sformatf("response at cycle %0d: expected data %016h conform %b, seen data %016h status %b: %s (word before it %016h)",
-                         record.answered_at, expected, conform, record.data, record.status, record.describe(), stuck.value));
+          fail($sformatf("response at cycle %0d: expected data %016h conform %b overflow %b, seen data %016h status %b: %s (word before it %016h)",
+                         record.answered_at, expected, conform, overflows(record.command, stuck.value), record.data,
+                         record.status, record.describe(), stuck.value));
           return;
         end
       end

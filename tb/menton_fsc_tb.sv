@@ -82,6 +82,7 @@ module menton_fsc_tb;
 
   // Run settings
   string            test_name;
+  string            revision;
   int               seed;
   bit               trace;
   bit               keep_going;
@@ -489,6 +490,16 @@ module menton_fsc_tb;
     if (miss_rate >= 0.8) board.fail($sformatf("workload: miss rate %0.3f%% not under 0.8%%", miss_rate));
     if (quiet_count < 1000) board.fail($sformatf("workload: only %0d uncontended hits to measure the latency", quiet_count));
     if (worst != HIT_LATENCY) board.fail($sformatf("workload: uncontended hit latency %0d, not %0d", worst, HIT_LATENCY));
+    begin
+      int byte_adds = 0;
+      int flagged = 0;
+      foreach (board.commands[i])
+        if (board.commands[i].command.opcode == OP_BYTE_ADD && board.commands[i].answered) begin
+          byte_adds++;
+          if (board.commands[i].status[STATUS_OVERFLOW]) flagged++;
+        end
+      $display("workload: %0d byte adds, %0d with status bit 3", byte_adds, flagged);
+    end
     if (trace_check)
       $display("workload: %0d responses so far match the reference trace cycle for cycle", trace_index);
   endtask
@@ -695,6 +706,317 @@ module menton_fsc_tb;
       end
       wait_answered("same cycle");
     end
+  endtask
+
+  // Byte adds at the top of the word range, in the revision under test
+  localparam bit [63:0] ALL_ONES = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam bit [53:0] LARGEST_OPERAND = 54'h3F_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    string     name;
+    bit [63:0] start;
+    bit [53:0] operand;
+    bit        carries;
+  } edge_case;
+
+  int saturation_checks;
+  int saturation_overflows;
+
+  // The base wraps a byte add, the saturating revision stops it at all ones and flags it
+  function automatic bit [63:0] byte_add_expected(bit [63:0] word, bit [53:0] operand, output bit overflow);
+    bit [64:0] sum;
+    sum = {1'b0, word} + {11'd0, operand};
+    overflow = saturating && sum[64];
+    return overflow ? ALL_ONES : sum[63:0];
+  endfunction
+
+  // Next word and status bit 3 after a data command, as the interface gives them
+  function automatic bit [63:0] next_word(bit [2:0] opcode, bit [53:0] operand, bit [63:0] word, bit [31:0] now,
+                                          output bit overflow);
+    bit conform;
+    overflow = 0;
+    if (opcode == OP_BYTE_ADD) return byte_add_expected(word, operand, overflow);
+    return apply_command(command_t'(make_command(opcode, 0, 0, 0, operand)), word, now, conform);
+  endfunction
+
+  // Block time of a command answered at the hit latency
+  function automatic bit [31:0] hit_now(longint taken);
+    return 32'(taken + TAG_STAGE - release_edge);
+  endfunction
+
+  // Set a word with two masked writes from one port, at the given cycle and the next
+  function automatic void set_word(int port, bit [27:0] line, bit [2:0] word, bit [63:0] value, longint at);
+    void'(issue(port, OP_WRITE, line, word, write_operand(8'h0F, value[31:0]), at, 1, HIT_LATENCY));
+    void'(issue(port, OP_WRITE, line, word, write_operand(8'hF0, value[63:32]), at + 1, 1, HIT_LATENCY));
+  endfunction
+
+  // Data and status bit 3 of an answered command
+  function automatic void expect_result(command_item item, bit [63:0] data, bit overflow, string what);
+    command_record record;
+    saturation_checks++;
+    if (item.id < 0 || !board.commands[item.id].answered) begin
+      board.fail($sformatf("saturation: %s: command not answered", what));
+      return;
+    end
+    record = board.commands[item.id];
+    if (record.data !== data || record.status[STATUS_OVERFLOW] !== overflow)
+      board.fail($sformatf("saturation: %s: expected %016h with status bit 3 %b, seen %016h status %b: %s", what, data,
+                           overflow, record.data, record.status, record.describe()));
+    if (record.status[STATUS_OVERFLOW]) saturation_overflows++;
+  endfunction
+
+  // Four byte adds of one to a word from four ports, in an order the block chooses. Equal operands
+  // make the set of results the same in every order.
+  function automatic void expect_four_byte_adds(command_item items [4], bit [63:0] start, string what);
+    bit [64:0] expected [$];
+    bit [64:0] seen [$];
+    bit [63:0] value = start;
+    bit same = 1;
+    for (int k = 0; k < 4; k++) begin
+      bit overflow;
+      value = byte_add_expected(value, 54'd1, overflow);
+      expected.push_back({overflow, value});
+    end
+    saturation_checks++;
+    foreach (items[k]) begin
+      if (items[k].id < 0 || !board.commands[items[k].id].answered) begin
+        board.fail($sformatf("saturation: %s: command of port %0d not answered", what, k));
+        return;
+      end
+      seen.push_back({board.commands[items[k].id].status[STATUS_OVERFLOW], board.commands[items[k].id].data});
+      if (board.commands[items[k].id].status[STATUS_OVERFLOW]) saturation_overflows++;
+    end
+    expected.sort();
+    seen.sort();
+    foreach (expected[k]) if (expected[k] != seen[k]) same = 0;
+    if (!same)
+      board.fail($sformatf("saturation: %s: results %s, expected %s in any order", what, results_text(seen),
+                           results_text(expected)));
+  endfunction
+
+  function automatic string results_text(bit [64:0] results [$]);
+    string text = "";
+    foreach (results[i]) text = {text, i > 0 ? ", " : "", $sformatf("%016h/%b", results[i][63:0], results[i][64])};
+    return text;
+  endfunction
+
+  // Byte adds that reach, or carry past, all ones: alone, followed by other commands, from four ports,
+  // and replayed after a fill
+  task automatic run_saturation();
+    edge_case cases [$];
+    bit [27:0] lines [4];
+    bit [2:0] follow_opcodes [7] = '{OP_READ, OP_BYTE_ADD, OP_BYTE_ADD, OP_ADD, OP_ADD, OP_WRITE, OP_METER};
+    bit [53:0] follow_operands [7];
+    string follow_names [7] = '{"read", "byte add of 5", "byte add of 0", "add of 1", "add of -1",
+                                "masked write of bytes 0 and 5", "meter"};
+    watchdog_cycles = cycle + 16000;
+    saturation_checks = 0;
+    saturation_overflows = 0;
+    $display("saturation: %s revision", revision);
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = fresh(b, 13);
+      load_line(lines[b], b);
+    end
+
+    // Single byte adds on each side of 2^64
+    cases.push_back('{"reaching all ones", ALL_ONES - 64'h1234, 54'h1234, 0});
+    cases.push_back('{"reaching all ones with the largest operand", ALL_ONES - 64'(LARGEST_OPERAND), LARGEST_OPERAND, 0});
+    cases.push_back('{"adding zero to all ones", ALL_ONES, 54'd0, 0});
+    cases.push_back('{"stopping one below all ones", ALL_ONES - 64'h1235, 54'h1234, 0});
+    cases.push_back('{"raising bit 63 without a carry", 64'h7FFF_FFFF_FFFF_FFFF, LARGEST_OPERAND, 0});
+    cases.push_back('{"keeping bit 63 without a carry", 64'h8000_0000_0000_0000, LARGEST_OPERAND, 0});
+    cases.push_back('{"carrying by one", ALL_ONES - 64'h1233, 54'h1234, 1});
+    cases.push_back('{"adding one to all ones", ALL_ONES, 54'd1, 1});
+    cases.push_back('{"adding the largest operand to all ones", ALL_ONES, LARGEST_OPERAND, 1});
+    cases.push_back('{"carrying by one with the largest operand", 64'hFFC0_0000_0000_0001, LARGEST_OPERAND, 1});
+    cases.push_back('{"carrying with a small sum", 64'hFFFF_FFFF_FFFF_FFF0, 54'h20, 1});
+    for (int b = 0; b < 4; b++)
+      foreach (cases[i]) begin
+        longint t = soon(2);
+        int set_port = (i + b) % 4;
+        int add_port = (i + 2 * b) % 4;
+        longint add_at = t + 2 + i % 3;
+        bit [2:0] word = 3'(i % 8);
+        bit [64:0] sum = {1'b0, cases[i].start} + {11'd0, cases[i].operand};
+        bit [63:0] expected;
+        bit overflow;
+        command_item add;
+        if (sum[64] != cases[i].carries || (!cases[i].carries && i < 3 && sum[63:0] != ALL_ONES))
+          board.fail($sformatf("saturation: stimulus: byte add %s does not do so", cases[i].name));
+        set_word(set_port, lines[b], word, cases[i].start, t);
+        add = issue(add_port, OP_BYTE_ADD, lines[b], word, cases[i].operand, add_at, 1, HIT_LATENCY);
+        wait_answered("saturation edge");
+        expect_taken(add, add_at, "saturation edge");
+        expected = byte_add_expected(cases[i].start, cases[i].operand, overflow);
+        expect_result(add, expected, overflow, $sformatf("byte add %s in bank %0d", cases[i].name, b));
+      end
+    $display("saturation: %0d byte adds on each side of 2^64 in every bank done at cycle %0d, %0d with status bit 3",
+             cases.size() * 4, cycle, saturation_overflows);
+
+    // One port, one command a cycle: byte adds into and past all ones, then plain adds, which wrap
+    for (int b = 0; b < 4; b++) begin
+      bit [2:0] opcodes [$] = '{OP_BYTE_ADD, OP_BYTE_ADD, OP_BYTE_ADD, OP_BYTE_ADD, OP_BYTE_ADD, OP_READ, OP_ADD,
+                                OP_WRITE, OP_ADD, OP_ADD, OP_WRITE, OP_BYTE_ADD, OP_METER};
+      bit [53:0] operands [$] = '{54'd1, 54'd1, 54'd1, 54'h20, 54'd0, 54'd0, 54'd1,
+                                  write_operand(8'hFF, 32'hFFFF_FFFF), 54'(-64'sd1), 54'd2,
+                                  write_operand(8'hFF, 32'hFFFF_FFFF), 54'd1, meter_operand(0, 32'hFFFF_0000, 500)};
+      longint t = soon(2);
+      int port = b;
+      bit [63:0] value = ALL_ONES - 2;
+      command_item items [$];
+      int overflows_before = saturation_overflows;
+      set_word(port, lines[b], 7, value, t);
+      foreach (opcodes[i])
+        items.push_back(issue(port, opcodes[i], lines[b], 7, operands[i], t + 2 + i, 1, HIT_LATENCY));
+      wait_answered("saturation sequence");
+      foreach (items[i]) begin
+        bit overflow;
+        expect_taken(items[i], t + 2 + i, "saturation sequence");
+        value = next_word(opcodes[i], operands[i], value, hit_now(t + 2 + i), overflow);
+        expect_result(items[i], value, overflow, $sformatf("command %0d (%s) of the sequence in bank %0d", i + 1,
+                                                           opcode_name(opcodes[i]), b));
+      end
+      if (saturation_overflows - overflows_before != (saturating ? 3 : 0))
+        board.fail($sformatf("saturation: %0d byte adds of the sequence in bank %0d set status bit 3, expected %0d",
+                             saturation_overflows - overflows_before, b, saturating ? 3 : 0));
+    end
+    $display("saturation: byte adds past all ones, then adds, in every bank done at cycle %0d", cycle);
+
+    // A byte add that carries, then another command to the word one to four cycles later. Operands
+    // from functions are assigned one at a time, because the two-state simulator's current release
+    // puts zero in an element of an array pattern that calls a function.
+    follow_operands = '{54'd0, 54'd5, 54'd0, 54'd1, 54'(-64'sd1), 54'd0, 54'd0};
+    follow_operands[5] = write_operand(8'h21, 32'h5A5A_5A5A);
+    follow_operands[6] = meter_operand(0, 32'hFFFF_0000, 500);
+    for (int b = 0; b < 4; b++)
+      foreach (follow_opcodes[i])
+        for (int distance = 1; distance <= 4; distance++) begin
+          longint t = soon(2);
+          longint add_at = t + 6;
+          longint follow_at = add_at + distance;
+          int first_port = (b + i) % 4;
+          int follow_port = (first_port + distance) % 4;
+          bit [2:0] word = 3'(i);
+          bit [63:0] start = ALL_ONES - 64'h10;
+          bit [63:0] saturated, followed;
+          bit overflow, follow_overflow;
+          command_item add, follow;
+          set_word(first_port, lines[b], word, start, t);
+          add = issue(first_port, OP_BYTE_ADD, lines[b], word, 54'h30, add_at, 1, HIT_LATENCY);
+          follow = issue(follow_port, follow_opcodes[i], lines[b], word, follow_operands[i], follow_at, 1, HIT_LATENCY);
+          wait_answered("saturation forward");
+          expect_taken(add, add_at, "saturation forward");
+          expect_taken(follow, follow_at, "saturation forward");
+          saturated = byte_add_expected(start, 54'h30, overflow);
+          followed = next_word(follow_opcodes[i], follow_operands[i], saturated, hit_now(follow_at), follow_overflow);
+          expect_result(add, saturated, overflow, $sformatf("byte add before a %s in bank %0d", follow_names[i], b));
+          expect_result(follow, followed, follow_overflow, $sformatf("%s %0d cycles after a byte add that carries, in bank %0d",
+                                                                     follow_names[i], distance, b));
+        end
+    $display("saturation: seven commands one to four cycles after a byte add that carries, in every bank, done at cycle %0d",
+             cycle);
+
+    // Four ports on one word, in one cycle and one cycle apart, then mixed opcodes
+    for (int b = 0; b < 4; b++)
+      for (int spread = 0; spread < 2; spread++) begin
+        longint t = soon(2);
+        bit [63:0] start = ALL_ONES - 2;
+        command_item items [4];
+        set_word(b, lines[b], 6, start, t);
+        for (int k = 0; k < 4; k++)
+          items[k] = issue(k, OP_BYTE_ADD, lines[b], 6, 54'd1, t + 4 + spread * k, 1);
+        wait_answered("saturation four ports");
+        expect_four_byte_adds(items, start, $sformatf("four ports %s in bank %0d", spread ? "one cycle apart" : "in one cycle", b));
+      end
+    for (int b = 0; b < 4; b++) begin
+      longint t = soon(2);
+      bit [2:0] opcodes [4] = '{OP_BYTE_ADD, OP_ADD, OP_WRITE, OP_BYTE_ADD};
+      bit [53:0] operands [4] = '{54'd3, 54'd1, 54'd0, 54'd2};
+      operands[2] = write_operand(8'h01, 32'h0000_0000);
+      set_word(b, lines[b], 5, ALL_ONES - 3, t);
+      for (int k = 0; k < 4; k++) void'(issue(k, opcodes[k], lines[b], 5, operands[k], t + 4, 1));
+      wait_answered("saturation mixed ports");
+
+      // Read the word, because more than one order can fit the four results
+      void'(issue(b, OP_READ, lines[b], 5, 0, 0, 1));
+      wait_answered("saturation mixed ports");
+    end
+    $display("saturation: four ports on one word in every bank done at cycle %0d", cycle);
+
+    // Byte adds queued on a pending line and replayed after its fill, then written back and read again
+    begin
+      bit [27:0] replayed [2];
+      bit [27:0] evicting [4];
+      bit [511:0] content;
+      bit [63:0] starts [2] = '{ALL_ONES - 1, ALL_ONES - 2};
+      bit [2:0] words [2] = '{3, 0};
+      bit [2:0] opcodes [4] = '{OP_BYTE_ADD, OP_BYTE_ADD, OP_WRITE, OP_BYTE_ADD};
+      bit [53:0] operands [4] = '{54'd1, 54'd1, 54'd0, 54'h100};
+      bit [63:0] finals [2];
+      bit [63:0] value;
+      command_item queued [$];
+      command_item four [4];
+      command_item reads [2];
+      longint t;
+      operands[2] = write_operand(8'h01, 32'h0000_0000);
+      for (int r = 0; r < 2; r++) begin
+        replayed[r] = fresh(1 + r, 14);
+        content = memory.read_line(replayed[r]);
+        content[64 * words[r] +: 64] = starts[r];
+        memory.write_line(replayed[r], content);
+        controller.hold(replayed[r]);
+      end
+      t = soon(2);
+      foreach (opcodes[i]) queued.push_back(issue(0, opcodes[i], replayed[0], words[0], operands[i], t + i, 0));
+      for (int k = 0; k < 4; k++) four[k] = issue(k, OP_BYTE_ADD, replayed[1], words[1], 54'd1, t + 6, 0);
+      wait_cycles(60);
+      begin
+        bit waiting = controller.requested(replayed[0]) && controller.requested(replayed[1]);
+        foreach (queued[i]) if (queued[i].id < 0 || board.commands[queued[i].id].answered) waiting = 0;
+        foreach (four[k]) if (four[k].id < 0 || board.commands[four[k].id].answered) waiting = 0;
+        if (!waiting) board.fail("saturation: stimulus: held lines not both requested with every queued command taken and unanswered");
+      end
+      controller.release_line(replayed[0]);
+      wait_cycles(10);
+      controller.release_line(replayed[1]);
+      wait_answered("saturation replay");
+      value = starts[0];
+      foreach (queued[i]) begin
+        bit overflow;
+        value = next_word(opcodes[i], operands[i], value, 0, overflow);
+        expect_result(queued[i], value, overflow, $sformatf("replayed command %0d (%s)", i + 1, opcode_name(opcodes[i])));
+      end
+      finals[0] = value;
+      expect_four_byte_adds(four, starts[1], "four ports replayed");
+      value = starts[1];
+      for (int k = 0; k < 4; k++) begin
+        bit overflow;
+        value = byte_add_expected(value, 54'd1, overflow);
+      end
+      finals[1] = value;
+
+      // Read back, evict with two misses to each set, and read again after the writeback
+      for (int r = 0; r < 2; r++) reads[r] = issue(r, OP_READ, replayed[r], words[r], 0, 0, 1);
+      wait_answered("saturation read back");
+      for (int r = 0; r < 2; r++) expect_result(reads[r], finals[r], 0, $sformatf("read back of replayed line %0d", r));
+      t = soon(2);
+      for (int i = 0; i < 4; i++) begin
+        evicting[i] = fresh(1 + i / 2, 14);
+        void'(issue(i, OP_READ, evicting[i], 0, 0, t + i % 2, 0));
+      end
+      wait_quiet("saturation eviction");
+      for (int r = 0; r < 2; r++) begin
+        if (writebacks_of(replayed[r]) != 1)
+          board.fail($sformatf("saturation: replayed line %07h written back %0d times, expected once", replayed[r],
+                               writebacks_of(replayed[r])));
+        reads[r] = issue(r, OP_READ, replayed[r], words[r], 0, 0, 0);
+      end
+      wait_answered("saturation read after writeback");
+      for (int r = 0; r < 2; r++)
+        expect_result(reads[r], finals[r], 0, $sformatf("read of replayed line %0d after its writeback", r));
+    end
+    $display("saturation: byte adds replayed after a fill, written back and read again, done at cycle %0d", cycle);
+    $display("saturation: %0d results checked, %0d with status bit 3", saturation_checks, saturation_overflows);
   endtask
 
   // Pending lines, full queues and tables, waits for a way, and replays to one port (R3, R4)
@@ -2236,6 +2558,8 @@ module menton_fsc_tb;
     bit [63:0] base_seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
+    saturating = revision == "saturating";
     trace = $test$plusargs("trace");
     keep_going = $test$plusargs("keep_going");
     void'($value$plusargs("reference=%s", trace_file));
@@ -2253,7 +2577,8 @@ module menton_fsc_tb;
       ready_low_seen[p] = 0;
       stalled_cycles[p] = 0;
     end
-    $display("bench: run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    $display("bench: run %s, seed %0d, clock %0.3f ns, %s revision", test_name, seed, period_ns, revision);
+    if (revision != "base" && revision != "saturating") board.fail($sformatf("unknown revision %s", revision));
 
     // First reset
     rst_n = 1'b0;
@@ -2265,7 +2590,11 @@ module menton_fsc_tb;
       "workload": run_workload();
       "hashed":   run_hashed();
       "random":   run_random();
-      "forward":  run_forward();
+      "forward": begin
+        run_forward();
+        wait_quiet("forward part");
+        run_saturation();
+      end
       "pending":  run_pending();
       "config":   run_config();
       "reset":    run_reset();
@@ -2277,6 +2606,7 @@ module menton_fsc_tb;
       "stamp":    run_stamp();
       "held_replay": run_held_replay();
       "replay_turns": run_replay_turns();
+      "saturation": run_saturation();
       default:    board.fail($sformatf("unknown test %s", test_name));
     endcase
 
