@@ -179,13 +179,15 @@ ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(sort $(wildcard $(ECO_RT
 ECO_EDITS := $(ECO_DIR)/edits.txt
 ECO_LIBERTY = $(foreach vt,$(SYNTH_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-.PHONY: eco eco-synth eco-diff
+.PHONY: eco eco-synth eco-diff eco-gds
 
 eco-synth: $(ECO_DIR)/synth.done
 
 eco-diff: $(ECO_EDITS)
 
-eco: $(ECO_DIR)/layout/final.odb
+eco: $(ECO_DIR)/synth.done $(ECO_DIR)/layout/final.odb
+
+eco-gds: $(ECO_DIR)/layout/final.gds
 
 # Patched copy of the RTL
 $(ECO_DIR)/rtl/patched: $(ECO_PATCH) $(wildcard $(ECO_RTL)/*.v)
@@ -202,14 +204,32 @@ $(ECO_DIR)/synth.done: $(ECO_DIR)/rtl/patched $(ECO_BASE_SYNTH)/choices.txt
 		SYNTH_LIKE=$(ECO_DIR)/base_choices.txt SYNTH_SATURATION_MARGIN=0
 	touch $@
 
-# Edit list from the structural match of the two netlists
-$(ECO_EDITS): $(ECO_DIR)/synth.done $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v scripts/eco_diff.py
+# Edit list that turns the base's routed netlist into the revision's: the
+# saturation flag from new cells, its ORs and buffers from the base's spares
+$(ECO_EDITS): $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v $(ECO_BASE_DIR)/4_1_gplace.v scripts/eco_saturate.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON_EXE) scripts/eco_saturate.py --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v --early $(ECO_BASE_DIR)/4_1_gplace.v \
+		--edits $@ --report $(ECO_DIR)/edits.rpt
+
+# The general match of run E02: the revision's netlist against the base's
+# routed one, by structure and simulated values, with each changed cone copied
+# or righted in place
+.PHONY: eco-match
+eco-match: $(ECO_DIR)/synth.done $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v scripts/eco_diff.py
+	@echo "eco: matching $(ECO_SYNTH_DIR)/menton_fsc.v against $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v, log in $(ECO_DIR)/diff.log"
 	$(PYTHON_EXE) scripts/eco_diff.py --patched $(ECO_SYNTH_DIR)/menton_fsc.v --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v \
-		--base-def $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def --liberty $(ECO_LIBERTY) \
-		--spares '$(ECO_SPARES)' --edits $@ --report $(ECO_DIR)/diff.rpt
+		--base-def $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def --liberty $(ECO_LIBERTY) $(SRAM_LIBS) \
+		--spares '$(ECO_SPARES)' --edits $(ECO_DIR)/match_edits.txt --report $(ECO_DIR)/diff.rpt > $(ECO_DIR)/diff.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/diff.log; exit 1; }
+	@cat $(ECO_DIR)/diff.rpt
 
 # Edits into the base's database, placed, repaired, routed, filled and reported
 $(ECO_DIR)/layout/final.odb: $(ECO_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb flow/eco.tcl $(FLOW_COMMON)
 	mkdir -p $(ECO_DIR)/layout/logs
 	LAYOUT_DIR=$(ECO_DIR)/layout ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_EDITS=$(ECO_EDITS) \
 		$(call layout_run,flow/eco.tcl,$(ECO_DIR)/layout/logs/eco.log)
+
+# GDS of the revision from its final DEF
+$(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/layout/final.def --tech $(GDS_TECH) --lef $(GDS_LEFS) \
+		--gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_DIR)/layout/logs/gds.log 2>&1

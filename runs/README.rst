@@ -107,5 +107,19 @@ unless marked. Records of the runs are beside this file.
      - +148.1 (stamp paths +143.9)
      - +144.3
 
+   * - `E02 <e02_eco_trial.rst>`_
+     - cf77289 (R03 base)
+     - the saturating revision edited into R02's and R03's routed databases
+     - R02: 1,748 added, 1,281 removed; R03: 12 added, 401 spares used, 0
+       moved
+     - R02: -540.3
+     -
+     -
+     -
+     - R03: 64 (router, first route)
+     -
+     -
+     -
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.
