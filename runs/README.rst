@@ -108,7 +108,7 @@ unless marked. Records of the runs are beside this file.
      - +144.3
 
    * - `E02 <e02_eco_trial.rst>`_
-     - cf77289 (R03 base)
+     - 2ab5231
      - the saturating revision edited into R02's and R03's routed databases
      - R02: 1,748 added, 1,281 removed; R03: 12 added, 401 spares used, 0
        moved
