@@ -94,6 +94,8 @@ global_route -start_incremental
 set new_cells [dict create]
 set touched_nets [dict create]
 set spares_used 0
+set spare_cells [dict create]
+set new_nets [dict create]
 set spares_swapped 0
 set removed_cells 0
 set replaced_cells 0
@@ -161,10 +163,12 @@ foreach line $lines {
         incr spares_swapped
       }
       dict set new_cells $name $inst
+      dict set spare_cells [$inst getName] 1
       incr spares_used
     }
     net {
       odb::dbNet_create $block [lindex $words 1]
+      dict set new_nets [lindex $words 1] 1
     }
     replace {
       # Give a cell a larger function in its own place, under its own name
@@ -232,9 +236,12 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Spares that the edits use go to their connections too, so that they do not
+# crowd the grid where the base left them; each counts as a moved cell.
 set fresh [dict create]
 dict for {name inst} $new_cells {
-  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"
+      || ($::env(ECO_MOVE_SPARES) && [dict exists $spare_cells [$inst getName]])} {
     dict set fresh $name $inst
   }
 }
@@ -247,7 +254,7 @@ for {set round 0} {$round < 10} {incr round} {
       if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
         continue
       }
-      set new_net [string match eco_net_* [$net getName]]
+      set new_net [dict exists $new_nets [$net getName]]
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         set other_name [$other_inst getName]
@@ -287,10 +294,13 @@ dict for {name inst} $fresh {
 # Legalize with every base cell locked, then give them back their status
 # Only new and resized cells may move.
 proc legalize {} {
-  global block base_cells
+  global block base_cells spare_cells
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$::env(ECO_MOVE_SPARES) && [dict exists $spare_cells $name]} {
+      continue
+    }
     if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
         && [$inst getMaster] eq [[ord::get_db] findMaster [lindex [dict get $base_cells $name] 0]]} {
       $inst setPlacementStatus LOCKED

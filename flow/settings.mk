@@ -105,3 +105,7 @@ export GDS_ALLOW_EMPTY   ?= fakeregfile_.*
 
 # Hand-off views
 export HANDOFF_PERIOD    ?= 1111
+
+# ECO of the saturating revision
+# Spares that the edits use are placed again at their connections
+export ECO_MOVE_SPARES  ?= 1

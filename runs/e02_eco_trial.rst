@@ -134,13 +134,60 @@ The result registers' tie cells go.
      - 64 (39 shorts), 42 of them at bank 2's spare cells and 11 at bank 1's
      - 0
 
-The edit count fits the limits with room: 12 cells added and none moved,
-before any buffer or hold cell that a repair may add. The stage stopped,
-as it must, on the router's violations, so this trial has no timing after
-routing and no GDS. The violations sit where the spares stand: 124 cells on
-a grid of 16 columns 1 um apart in every other row, whose pins all take new
-nets at once, 97 of them reaching across the ALU. The next base layout
-spreads the spares over a wider grid; until then the revision is not built.
+The edit count fits the limits with room, but the stage stopped, as it must,
+on the router's violations. They sat where the spares stand: 124 cells on a
+grid of 16 columns 1 um apart in every other row, whose pins all took new
+nets at once, 97 of them reaching across the ALU. The stage now places the
+spares that the edits use at their connections, as it places new cells
+(``ECO_MOVE_SPARES``), and each counts as a moved cell. The second trial on
+R03 (``build/eco_r03y``, same edits):
+
+.. list-table:: R03, with the used spares placed at their connections
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Cells added
+     - 18 (the 12 of the edits and 6 repair buffers)
+     - 300
+   * - Cells removed
+     - 4
+     -
+   * - Cells moved
+     - 400 of 116,131 (0.34%), the used spares
+     - 1% (about 1,160)
+   * - Nets routed again
+     - 873
+     -
+   * - Router violations
+     - 0 after both routes; no antenna violation
+     - 0
+   * - Setup WNS, slow corner, extracted
+     - -652.9 ps (into ``t_refill_q``); ``fwd_word_q`` -100.0 ps
+     - 0
+   * - Hold WNS, fast corner
+     - +6.8 ps
+     - 0
+
+It routes clean within the cell and move limits, and misses the clock. The
+flag needs bit 63 of the result, the last bit of the forwarding path, and
+then a NOR3, a buffer to 24 loads and an OR before ``fwd_word_q``: about 250
+ps on a path that had 148 ps. Through the stamp OR the whole forwarding path
+then stands in front of the stamp's subtraction and the refill shift, which
+is why the refill registers miss by 653 ps. Run E01's synthesis built the
+carry in parallel with the sum and measured 71 and 68 ps, which fixed logic
+after the routed adder cannot do.
+
+Two changes follow for the next base and revision. The flag must come from
+the adder's carry out, built beside the sum as E01's synthesis did it, which
+the base must then keep as a net of its own as it keeps the stamp, with the
+spares in SLVT. And the stamp must not wait for the flag ahead of its
+subtraction: a saturated stamp makes the forwarded elapsed time ``now + 1``,
+which can be prepared from the cycle count and chosen after the subtraction.
+A meter reads the stamp only through the refill, and on a word whose tokens
+are all ones the refill decides its result only when the burst is also all
+ones, so the bench, which never meets that case, cannot show either form.
 
 What failed or is unchecked
 ---------------------------
@@ -151,8 +198,8 @@ What failed or is unchecked
   revision's stage therefore writes its edits from the patch, and the
   general match stays as the trial's tool.
 - The revision's sign-off run (equivalence with the patched RTL among its
-  checks) has not been made on these layouts, and no layout of the revision
-  has routed clean.
+  checks) has not been made on these layouts. The second R03 trial routes
+  clean but misses the clock, so it is no revision.
 - The patch was rewritten between the two trials: R02's used the earlier
   form, with the carry out of the 64-bit sum, and R03's the current one,
   which takes the flag from bit 63 of the result. Both are equal wherever
