@@ -108,15 +108,14 @@ unless marked. Records of the runs are beside this file.
      - +144.3
 
    * - `E02 <e02_eco_trial.rst>`_
-     - 2ab5231
+     - 3e6b882
      - the saturating revision edited into R02's and R03's routed databases
-     - R02: 1,748 added, 1,281 removed; R03: 12 added, 401 spares used, 0
-       moved
-     - R02: -540.3
+     - R02: 1,748 added, 1,281 removed; R03: 18 added, 400 spares moved
+     - R02: -540.3; R03: -652.9
      -
+     - R03: +6.8 (fast)
      -
-     -
-     - R03: 64 (router, first route)
+     - R03: 0 (router)
      -
      -
      -
