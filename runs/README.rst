@@ -110,8 +110,9 @@ unless marked. Records of the runs are beside this file.
    * - `E02 <e02_eco_trial.rst>`_
      - 3e6b882
      - the saturating revision edited into R02's and R03's routed databases
-     - R02: 1,748 added, 1,281 removed; R03: 18 added, 400 spares moved
-     - R02: -540.3; R03: -652.9
+     - R02: 2,232 added, 1,737 removed (not timed, 55 router violations);
+       R03: 18 added, 400 spares moved
+     - R03: -652.9
      -
      - R03: +6.8 (fast)
      -

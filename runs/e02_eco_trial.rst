@@ -1,16 +1,16 @@
 E02: trials of the saturating ECO on R02's and R03's routed databases
 =====================================================================
 
-The saturating revision (``eco/saturate.patch``) was first applied as an ECO
-to R02's routed database, rebuilt from commit c794a83 in ``build_r02``, to
-count what the change really adds. The patch was applied to a copy of R02's
-RTL and synthesized with R02's own choices (``SYNTH_LIKE``) and no
-saturation margin. ``scripts/eco_diff.py`` (``make eco-match``) then matched
-the revision's netlist against R02's ``final.v`` and wrote an edit list, and
-``flow/eco.tcl`` edited, placed, routed, filled and timed R02's
-``final.odb``, all on 4 threads. The second trial applied the revision to
-R03, the base that carries the revision's points, with the edit list that
-``make eco`` now writes (``scripts/eco_saturate.py``)::
+The saturating revision (``eco/saturate.patch`` of commit 05545f8) was first
+applied as an ECO to R02's routed database, rebuilt from commit c794a83 in
+``build_r02``, to count what the change really adds. The patch was applied
+to a copy of R02's RTL and synthesized with R02's own choices
+(``SYNTH_LIKE``) and no saturation margin. ``scripts/eco_diff.py`` (``make
+eco-match``) then matched the revision's netlist against R02's ``final.v``
+and wrote an edit list, and ``flow/eco.tcl`` edited, placed, routed, filled
+and timed R02's ``final.odb``, all on 4 threads. The second trial applied
+the revision to R03, the base that carries the revision's points, with the
+edit list that ``make eco`` now writes (``scripts/eco_saturate.py``)::
 
     make eco ECO_BASE_DIR=build/r03c/layout ECO_BASE_SYNTH=build/r03c/synth \
         ECO_DIR=build/eco_r03x LAYOUT_THREADS=6
@@ -18,25 +18,24 @@ R03, the base that carries the revision's points, with the edit list that
 Matching the netlists
 ---------------------
 
-Gate and net names differ between the two syntheses, and a structural hash
+Gate and net names differ between the two syntheses. A structural hash
 (function name and input hashes, symmetric inputs sorted, buffers
-transparent) alone marked 13,372 register, macro and port inputs as
-changed. Two things move the structure where the function stays: the
-router's repairs rebuilt 2,795 cells of R02 (``remap*``), and the revision,
-built without the 100 ps margin on the ALU paths, is built differently
-there. Every net is therefore also keyed by its simulated values, with the
-same random words at the registers, ports and macros of both netlists. Each
-register, port or macro bus holds one mode (held low or high, mostly low or
-high, or even) for each segment of 16 patterns, so that carries out of all
-ones are met often. Rounds of 4,096 patterns went on until eight rounds
-found no new difference (118,784 patterns). Exactly the expected registers
-changed:
+transparent) marked 13,372 register, clock-gate, macro and port inputs as
+changed, because R02's repairs rebuilt 2,795 cells (``remap*``) and the
+revision, built without the 100 ps margin on the ALU paths, is built
+otherwise there. Every net is therefore also keyed by its simulated values,
+with the same random words at the registers, ports and macros of both
+netlists. Each register, port or macro bus takes one mode (held low or
+high, mostly low or high, or even) for each segment of 16 patterns, so that
+carries out of all ones are met often. Rounds of 4,096 patterns went on
+until eight rounds found no new difference (118,784 patterns). The changed
+registers were those expected, and nothing outside the ALUs:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Bits changed in each of the four ALUs
+     - Bits changed in each ALU
    * - ``fwd_word_q``
      - 64
    * - ``t_refill_q``
@@ -44,58 +43,104 @@ changed:
    * - ``result_overflow_q``
      - 1
 
+Edits
+-----
+
 Copying each changed register's cone from the revision down to nets that
-R02 already has took 3,041 new cells and removed 2,592, because the
-revision's adders, stamp subtraction and refill shift are built otherwise
-and none of their inner nets exist in R02. That edit list routed with 76
-violations left after 25 minutes, and extraction then refused the layout
-(RCX-0577). The stage therefore rights the changed inputs in R02's own
-logic first. For a net whose flip on exactly the patterns where its
-registers are wrong sets them right, and puts no right register wrong, it
-looks for a term of up to three inputs that covers those patterns, and
-makes the net OR, AND NOT or XOR that term. Where the net's driver has a
-larger sibling with one more AND group (an ``AO21`` becomes an ``AO221``,
-for example), the term goes into the driver in its own place and under its
-own name. Only what is left is copied from the revision. Because values on
-a sample can stand in for the true term by chance, every edit list is
-checked on fresh patterns and on patterns drawn around the changes, and the
-patterns that show a difference join the sample for another attempt.
+R02 already has took 3,041 new cells, because the revision's result select,
+stamp subtraction and refill shift are built otherwise and few of their
+inner nets exist in R02. That edit list routed with 76 violations left
+after 25 minutes, and extraction then refused the layout (RCX-0577).
+
+The stage therefore rights the changed inputs in R02's own logic first. For
+each changed register input it flips the net in front of it on the patterns
+where the register is wrong, looks for a term of up to three nets that
+covers those patterns and no pattern where the flip hurts, and ORs the term
+in. Where the driver has a larger sibling with one more input (``AO21`` to
+``AO211``, ``OR2`` to ``OR3``, ``OR3`` to ``OR4``), the term goes into the
+driver in its own place and under its own name. A term of several inputs is
+made once and shared. Only what is left is copied from the revision. Terms
+are chosen on a sample of 65,536 patterns and made only if 65,536 held-out
+patterns agree. Every edit list is then checked against the revision on
+118,784 fresh patterns and on 16,384 patterns drawn around the 4,472 fresh
+ones that show a change; the edit lists below passed both.
+
+A search for rightings at nets behind several registers, which would have
+righted all 32 ``t_refill_q`` bits of a bank through the stamp select, found
+terms that held on the sample and failed on fresh patterns (up to 145
+inputs wrong), so it is off (``--shared-nets 0``). The ``t_refill_q``
+inputs are then copied whole.
 
 Results on R02
 --------------
 
-.. list-table:: The revision edited into R02's routed database
+The first column is the whole revision. The second leaves ``t_refill_q`` as
+it is (``--leave '*t_refill_q*'``), to measure the forwarding result and
+the overflow flag alone; it is not the revision.
+
+.. list-table::
    :header-rows: 1
 
    * - Figure
-     - Cones copied whole
-     - Cones righted in place (best attempt)
-   * - Cells added (new, not spares)
-     - 3,041
-     - 1,748, and 148 cells given a larger function
+     - Whole revision
+     - Without ``t_refill_q``
+   * - Inputs righted in place, copied
+     - 245, 143
+     - 245, 15
+   * - Cells given a larger function (``AO211``, ``OR3``, ``OR4``)
+     - 168
+     - 168
+   * - New cells in the edit list
+     - 2,226
+     - 223
+   * - Cells added in the layout (with repair buffers)
+     - 2,232
+     - 227
    * - Cells removed
-     - 2,592
-     - 1,281
-   * - Cells moved
-     -
-     - 81 of 112,192 (0.07%)
+     - 1,737
+     - 75
+   * - Cells moved (of the base's cells)
+     - 119 (0.11%)
+     - 125 (0.11%)
    * - Nets routed again
-     -
-     - 3,249
+     - 4,094
+     - 1,123
    * - Router violations
-     - 76 after 25 minutes; extraction refused the layout
+     - 55, run stopped
      - 0
-   * - Setup WNS at the slow corner after routing
-     -
-     - -540.3 ps (into ``t_refill_q``; ``fwd_word_q`` -312.3 ps)
+   * - Setup WNS, slow corner (R02: +17.0 ps)
+     - not timed
+     - +1.2 ps
+   * - Hold WNS, slow and fast corner (R02: +22.5 and +7.1 ps)
+     - not timed
+     - +22.3 and +7.0 ps
+   * - Forwarding loop (R02: +217.7 ps)
+     - not timed
+     - +1.2 ps
+   * - Paths into ``t_refill_q``, stamp paths
+     - not timed
+     - +16.9 ps, +40.9 ps
 
-Both are far over the 300 cells that the revision may add, and the second
-misses the clock by half a cycle. R02's netlist has none of the revision's
-points: the forwarded stamp exists only inside rebuilt gates, so each of its
-32 bits, and the flag that it needs, must be rebuilt from the adders, and
-every changed register takes a cone of its own. This count is why the base
-now carries the revision's points (plan, "Saturating revision"): the
-forwarded stamp is a kept net, and 124 spare cells stand beside each ALU.
+Of the 223 new cells without ``t_refill_q``, 112 right 245 forwarding bits
+and build the four flags and their terms (80 ``OR2`` where a driver has no
+larger sibling, and 32 cells of AND2 to AND5, INV, NOR2, NAND2, OAI21, MAJ
+and similar), and 111 copy the last 11 forwarding bits and the four
+``result_overflow_q`` inputs. The worst forwarding path after the ECO runs
+from ``t_forward_q`` through the adder into a copied bit's cells (LVT, from
+the revision) and through two hold buffers that were kept in front of the
+register.
+
+The whole revision copies 128 ``t_refill_q`` cones, about 2,000 of its
+cells. Timing on an earlier edit list of 1,721 new cells, which failed the
+check at 4 inputs, routed clean and showed what the stamp change costs when
+it is made early in R02's logic: setup WNS −540.3 ps at the slow corner,
+on a path from ``fwd_word_q`` through the 64-bit add, the flag, the stamp
+select, the 32-bit subtraction and the refill shift into ``t_refill_q[16]``.
+
+This count is why the base now carries the revision's points (plan,
+"Saturating revision"): the forwarded stamp is a kept net, and 124 spare
+cells stand beside each ALU, mainly ORs for the 64 result bits and the 32
+stamp bits.
 
 Results on R03
 --------------
@@ -200,8 +245,12 @@ What failed or is unchecked
 - The revision's sign-off run (equivalence with the patched RTL among its
   checks) has not been made on these layouts. The second R03 trial routes
   clean but misses the clock, so it is no revision.
-- The patch was rewritten between the two trials: R02's used the earlier
-  form, with the carry out of the 64-bit sum, and R03's the current one,
-  which takes the flag from bit 63 of the result. Both are equal wherever
-  only one opcode is decoded, which is every state that the registers
-  reach.
+- The patch was rewritten between the two trials: R02's used the form of
+  commit 05545f8, with the flag from bit 63 of the sum, and R03's the
+  current one, which takes it from bit 63 of the result. Both are equal
+  wherever only one opcode is decoded, which is every state that the
+  registers reach. The current patch no longer applies to R02's RTL, so the
+  R02 trial is repeated with that commit's patch (``ECO_PATCH``).
+- The R02 edit lists rest on simulation (118,784 fresh patterns and 16,384
+  around the changes), not on a proof; the equivalence checker ran on no
+  ECO netlist.

@@ -263,7 +263,6 @@ class Library:
         base = pin.split("[")[0]
         return cell.directions.get(pin) or cell.directions.get(base)
 
-
     def or_groups(self, master):
         """Pin groups of a cell that is an OR of ANDs (AO, OR and AND cells), or None."""
         if master in self._or_groups:
@@ -288,6 +287,11 @@ class Library:
         self._or_groups[master] = result
         return result
 
+    @staticmethod
+    def usable(master):
+        """Sizes that the layout's repairs may also use; the smallest ones are barred there."""
+        return not re.search(r"x1p\d|xp\d", master)
+
     def vt(self, master):
         match = re.search(r"_ASAP7_75t_(\w+)$", master)
         return match.group(1) if match else ""
@@ -304,7 +308,7 @@ class Library:
             wanted = sorted([len(group) for group in groups] + [size], reverse=True)
             best = None
             for other in self.cells:
-                if self.vt(other) != self.vt(master) or self.kind.get(other) != "gate":
+                if self.vt(other) != self.vt(master) or self.kind.get(other) != "gate" or not self.usable(other):
                     continue
                 other_groups = self.or_groups(other)
                 if other_groups is None or sorted((len(group) for group in other_groups), reverse=True) != wanted:
@@ -601,7 +605,6 @@ class Fingerprints:
     def __init__(self):
         self.key = {}
         self.polarity = {}
-        self.ones = collections.Counter()
         self.patterns = 0
         self.telling = []
 
@@ -616,7 +619,6 @@ class Fingerprints:
                 previous = self.key[net]
             canonical = value ^ mask if self.polarity[net] else value
             self.key[net] = hashlib.blake2b(previous + canonical.to_bytes(size, "little"), digest_size=16).digest()
-            self.ones[net] += value.bit_count()
         self.patterns += width
 
     def same(self, net, other, other_net):
@@ -867,11 +869,9 @@ class Design:
 
 
 class Rectifier:
-    """Turns the base into the patched netlist at the changed sinks. It looks
-    for base nets that, given the function of a nearby patched net at all
-    their loads, right some changed sinks and wrong none, and makes that
-    function from the net itself and a few others, or from an extra AND term
-    in the net's own driver. What is left is copied from the patched cones."""
+    """Turns the base into the patched netlist at the changed sinks, first in
+    the base's own logic (see differences), then by copying what is left of
+    the patched cones down to nets that the base already has."""
 
     def __init__(self, design, base, patched, patched_circuit, patched_words, library, options, prints):
         self.design = design
@@ -886,6 +886,7 @@ class Rectifier:
         self.replaced = {}
         self.log = collections.Counter()
         self.history = []
+        self.training_mask = design.mask
 
     # Patched nets as base nets
 
@@ -989,7 +990,7 @@ class Rectifier:
         vt = self.library.vt(like) if like else "SL"
         for name in sorted(self.library.cells, key=lambda name: self.library.cells[name].area):
             if self.library.family(name) == family and self.library.vt(name) == vt \
-                    and self.library.kind.get(name) == "gate":
+                    and self.library.kind.get(name) == "gate" and self.library.usable(name):
                 return name
         fail(f"no {family} cell of threshold {vt}")
 
@@ -1045,14 +1046,15 @@ class Rectifier:
 
     def differences(self, mismatched, patched_sinks):
         """Substitutions found from the patterns on which the sinks are wrong.
-        For a base net X whose flip on exactly those patterns sets all its
-        sinks right, look for a term Z, an AND of up to three nets or their
+        For a base net X whose flip on exactly those patterns sets sinks
+        right, look for a term Z, an AND of up to three nets or their
         complements, that covers them and no pattern where a flip hurts, and
-        make X | Z, X & ~Z or X ^ Z, taking the OR into X's driver where a
-        larger cell allows."""
+        make X | Z or X & ~Z, taking the OR into X's driver where a larger
+        cell allows. A term is chosen on the sample and made only if the
+        held-out patterns agree with it."""
         design = self.design
         mask = design.mask
-        training = getattr(self, "training_mask", mask)
+        training = self.training_mask
         cones = {}
 
         def base_cone(key):
@@ -1247,6 +1249,12 @@ class Rectifier:
                 chosen = accepted
                 before = len(design.new_cells)
                 nets = [self.literal(word, source, inverted, blocked) for _, word, source, inverted in chosen]
+
+                # Make a term of several inputs once, as a net of its own, so
+                # that the other registers it rights take it as one input
+                if form == "or" and len(nets) > 1:
+                    master = self.gate_master(f"AND{len(nets)}", None)
+                    nets = [self.place_gate(master, dict(zip(self.library.cells[master].inputs, nets)), "term")]
                 results = []
                 absorbed = 0
                 for twin in twins:
@@ -1465,6 +1473,8 @@ def main():
     parser.add_argument("--base-def", help="DEF of the base, for the places of spare cells")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spares", default="eco_spare_*", help="pattern of spare cell names")
+    parser.add_argument("--spare-reach", type=float, default=30.0,
+                        help="farthest a spare may stand from its new cell's connections, in um")
     parser.add_argument("--scope", default=ALU_PATTERN.pattern,
                         help="instances whose inputs may change (regular expression)")
     parser.add_argument("--scan-ports", default="scan_out*",
@@ -1487,6 +1497,8 @@ def main():
     parser.add_argument("--attempts", type=int, default=4, help="edits checked on fresh patterns before giving up")
     parser.add_argument("--held-rounds", type=int, default=8,
                         help="rounds of 4,096 patterns, and as many drawn around the changes, that judge each edit")
+    parser.add_argument("--leave", help="changed register or macro inputs to leave as they are, for trials "
+                                        "of part of a change (pattern of instance names)")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -1550,6 +1562,14 @@ def main():
         fail(f"{len(outside)} changed sinks lie outside {options.scope}")
     if not changed:
         fail("no sink changed")
+
+    # Leave some changed sinks as they are, for trials of part of a change
+    left_out = {key for key in changed if options.leave and fnmatch.fnmatchcase(key[0], options.leave)}
+    changed = [key for key in changed if key not in left_out]
+    if left_out:
+        progress(f"{len(left_out)} changed sinks left as they are (--leave {options.leave}); "
+                 f"the edits do not make the revision")
+    ignored = lambda key: scan_port(key) or key in left_out
 
     # Sample values of both netlists for the edits, on the rounds that first
     # showed a difference and the rounds after the first
@@ -1656,8 +1676,11 @@ def main():
                     continue
                 x, y = estimate[cell]
                 spare = min(free[family], key=lambda name: math.hypot(places[name][0] - x, places[name][1] - y))
+                distance = math.hypot(places[spare][0] - x, places[spare][1] - y)
+                if distance > options.spare_reach:
+                    continue
                 free[family].remove(spare)
-                used_spares[cell] = (spare, math.hypot(places[spare][0] - x, places[spare][1] - y))
+                used_spares[cell] = (spare, distance)
             freed = collections.Counter()
             for spare, _ in used_spares.values():
                 master, pins = design.instances[spare]
@@ -1676,7 +1699,7 @@ def main():
         edited = design.as_netlist(f"{options.base} (edited)")
         edited_circuit = Circuit(edited, library)
         edited_sinks = edited_circuit.sinks()
-        pairs = [(net, edited_sinks[key]) for key, net in patched_sinks.items() if not scan_port(key)]
+        pairs = [(net, edited_sinks[key]) for key, net in patched_sinks.items() if not ignored(key)]
 
         # Check that the values carried along the edits are those of the edited netlist
         replayed = edited_circuit.simulate(combined, mask)
@@ -1691,7 +1714,7 @@ def main():
         check_patched, check_edited = simulate_pair([patched_circuit, edited_circuit], options.width, seed, rounds,
                                                     pairs, 0, rounds)
         mismatches = [key for key, net in patched_sinks.items()
-                      if not scan_port(key) and not check_patched.same(net, check_edited, edited_sinks[key])]
+                      if not ignored(key) and not check_patched.same(net, check_edited, edited_sinks[key])]
         check_stimulus = Stimulus(options.width, seed)
         if mismatches:
             for round_number in check_patched.telling[:4]:
@@ -1716,7 +1739,7 @@ def main():
             patched_around = patched_circuit.simulate(around, around_mask)
             edited_around = edited_circuit.simulate(around, around_mask)
             mismatches = [key for key, net in patched_sinks.items()
-                          if not scan_port(key) and patched_around[net] != edited_around[edited_sinks[key]]]
+                          if not ignored(key) and patched_around[net] != edited_around[edited_sinks[key]]]
             progress(f"check around the changes: {functools.reduce(operator.or_, differing, 0).bit_count()} "
                      f"fresh patterns show one, {around_width} drawn around them, {len(mismatches)} sinks differ")
             if mismatches:
@@ -1791,7 +1814,8 @@ def main():
         f"Check            {'passed' if not mismatches else f'failed at {len(mismatches)} sinks'}",
         "",
         f"Sinks compared                     {len(patched_sinks)}",
-        f"Sinks changed                      {len(changed)}",
+        f"Sinks changed                      {len(changed) + len(left_out)}",
+        f"  left as they are (--leave)       {len(left_out)}",
         f"Same values, other structure       {len(restructured)}",
         f"Righted by substitutions           {len(mismatched) - len(left)}",
         f"Copied from the patched cones      {len(left)}",
