@@ -76,12 +76,50 @@ targets:
 	@python3 scripts/trace_match.py > $(TARGETS_TRACE) 2>&1 || true
 	@python3 scripts/targets.py $(TARGETS_ARGS)
 
+# The same checks on the saturating revision: its ECO netlist and summary, the
+# bench's revision run, and its workload trace against the base's reference
+ECO_CHECKS_DIR    ?= build/checks_saturating
+ECO_BENCH_DIR     ?= build/tb_saturating
+TARGETS_ECO_TRACE ?= $(ECO_CHECKS_DIR)/trace_match.log
+TARGETS_ECO_ARGS   = --floorplan-log $(ECO_BASE_DIR)/logs/1_floorplan.log --netlist $(ECO_DIR)/layout/final.v \
+	--macros $(LAYOUT_MACROS) --workload-log $(ECO_BENCH_DIR)/runs/workload-1.log \
+	--sources eco/saturate.patch $(sort $(wildcard rtl/*.v)) $(BENCH_FILES) --trace-log $(TARGETS_ECO_TRACE) \
+	--eco-summary $(ECO_DIR)/layout/reports/eco.summary.txt --layout-dir $(ECO_DIR)/layout
+
+.PHONY: targets-saturating scan-flush-saturating netlist-reset-saturating checks-saturating
+targets-saturating:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@echo "targets: trace match of the saturating revision, output in $(TARGETS_ECO_TRACE)"
+	@python3 scripts/trace_match.py --command "$(MAKE) -s trace BENCH_REVISION=saturating BENCH_DIR=$(ECO_BENCH_DIR)" \
+		> $(TARGETS_ECO_TRACE) 2>&1 || true
+	@python3 scripts/targets.py $(TARGETS_ECO_ARGS)
+
+# Scan flush through the revision's routed netlist, with the base's chains
+scan-flush-saturating:
+	@$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_NETLIST=$(ECO_DIR)/layout/final.v \
+		SCAN_FLUSH_REPORT=$(ECO_BASE_DIR)/logs/4_2_stitch.log CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# Four-state reset of the revision's synthesized netlist
+netlist-reset-saturating:
+	@$(MAKE) --no-print-directory netlist-reset NETLIST_RESET_NETLIST=$(ECO_SYNTH_DIR)/$(SYNTH_TOP).v CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+checks-saturating:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory scan-flush-saturating || status=1; \
+	$(MAKE) --no-print-directory netlist-reset-saturating || status=1; \
+	$(MAKE) --no-print-directory targets-saturating || status=1; \
+	exit $$status
+
 # Each check on its bad input, where it must fail
 CHECKS_BAD_DIR  := $(CHECKS_DIR)/bad
 TARGETS_BAD_ARGS = --floorplan-log tests/cases/targets_bad_floorplan.log --netlist tests/cases/targets_bad_netlist.v \
 	--macros $(LAYOUT_MACROS) --workload-log tests/cases/targets_bad_workload.log \
 	--loop-report tests/cases/targets_bad_loop_slack.log --trace-log tests/cases/targets_bad_trace.log \
 	--routed-summary tests/cases/targets_bad_routed_summary.txt
+TARGETS_ECO_BAD_ARGS = --floorplan-log tests/cases/targets_bad_floorplan.log --netlist tests/cases/targets_bad_netlist.v \
+	--macros $(LAYOUT_MACROS) --workload-log tests/cases/targets_bad_workload.log \
+	--trace-log tests/cases/targets_bad_trace.log --eco-summary tests/cases/targets_bad_eco_summary.txt
 TARGETS_MISSING_ARGS = --floorplan-log $(CHECKS_BAD_DIR)/missing/1_floorplan.log --netlist $(CHECKS_BAD_DIR)/missing/4_3_dplace.v \
 	--workload-log $(CHECKS_BAD_DIR)/missing/workload-1.log --loop-report $(CHECKS_BAD_DIR)/missing/5_loop_slack.log \
 	--trace-log $(CHECKS_BAD_DIR)/missing/trace_match.log --routed-summary $(CHECKS_BAD_DIR)/missing/7_droute.summary.txt
@@ -101,12 +139,14 @@ checks-fail-on-bad-inputs: $(CHECKS_FLAVOURS)
 			echo "checks: $$name did not fail in simulation (exit $$status), see $(CHECKS_BAD_DIR)/$$name.log"; failed=1; \
 		fi; \
 	done; \
-	for case in bad missing; do \
-		if [ $$case = bad ]; then args="$(TARGETS_BAD_ARGS)"; else args="$(TARGETS_MISSING_ARGS)"; fi; \
+	for case in bad missing eco-bad; do \
+		if [ $$case = bad ]; then args="$(TARGETS_BAD_ARGS)"; count=9; \
+		elif [ $$case = missing ]; then args="$(TARGETS_MISSING_ARGS)"; count=9; \
+		else args="$(TARGETS_ECO_BAD_ARGS)"; count=8; fi; \
 		echo "checks: targets-$$case"; \
 		python3 scripts/targets.py $$args > $(CHECKS_BAD_DIR)/targets-$$case.log 2>&1; status=$$?; \
 		grep -E "FAIL|^targets: [0-9]" $(CHECKS_BAD_DIR)/targets-$$case.log | sed 's/^/checks:   /'; \
-		if [ $$status -ne 0 ] && grep -q "^targets: 0 of 9 pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
+		if [ $$status -ne 0 ] && grep -q "^targets: 0 of $$count pass" $(CHECKS_BAD_DIR)/targets-$$case.log; then \
 			echo "checks: targets-$$case fails on every target, as it must"; \
 		else \
 			echo "checks: targets-$$case did not fail on every target (exit $$status)"; failed=1; \

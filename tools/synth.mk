@@ -63,3 +63,12 @@ eqcheck: $(EQCHECK_NETLIST)
 	@echo "eqcheck: proving $(EQCHECK_NETLIST) equal to the RTL"
 	cd $$(realpath $(EQCHECK_DIR)) && /usr/bin/time -f "eqcheck: %e s, %M kB" eqcheck --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -15 run.log; echo "eqcheck: exit $$status"; exit $$status
+
+# The revision's routed netlist against the patched RTL, guided by the stages
+# of the revision's synthesis; the Makefile sets the ECO folders after this
+# file is read, so they stand in the recipe alone
+.PHONY: eco-equivalence
+eco-equivalence:
+	$(MAKE) --no-print-directory $(ECO_DIR)/synth.done $(ECO_DIR)/layout/final.odb
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_DIR)/layout/final.v SYNTH_RTL="$(ECO_RTL_FILES)" \
+		SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages EQCHECK_DIR=$(ECO_DIR)/eqcheck
