@@ -130,11 +130,16 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_LOGS)/9_gds.log 2>&1
 
-# Hand-off views: abstract, a timing view and the constraints of both modes for
-# each corner, netlist, SPEF and GDS
+# Hand-off views of both revisions: abstract, a timing view, SPEF and the
+# constraints of both modes for each corner, netlist and GDS. Each corner is
+# written in a session of its own.
 HANDOFF_LOGS ?= $(LAYOUT_LOGS)
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib
+.PHONY: handoff handoff-base handoff-saturating
+handoff: handoff-base handoff-saturating
+
+handoff-base: $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib
+
+handoff-saturating: $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib
 
 $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/func.sdc constraints/shift.sdc \
 		flow/handoff.tcl $(FLOW_COMMON)
@@ -143,6 +148,15 @@ $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/f
 
 $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib: $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib
 	HANDOFF_CORNER=fast $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_fast.log)
+
+$(ECO_DIR)/layout/handoff/menton_fsc_slow.lib: $(ECO_DIR)/layout/final.gds constraints/func.sdc constraints/shift.sdc \
+		flow/handoff.tcl $(FLOW_COMMON)
+	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=slow \
+		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_slow.log)
+
+$(ECO_DIR)/layout/handoff/menton_fsc_fast.lib: $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib
+	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=fast \
+		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_fast.log)
 
 # Picture of the final layout
 $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
@@ -153,15 +167,45 @@ $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
 clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
 	LAYOUT_STAGE=5_2_cts $(call layout_run,tests/cases/clock_report_bad.tcl,$(LAYOUT_LOGS)/test_clock_report_bad.log)
 
-# Whole sign-off from the sources: the bench, the layout to GDS with its
-# placement reports, the sign-off command, then the project's own checks
+# Whole sign-off of both revisions from the sources: the bench of each, the
+# base's layout to GDS with its placement reports, the saturating revision by
+# ECO on that routed database, the sign-off command on each, one at a time,
+# then the project's own checks on each. Every step runs even if an earlier
+# one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
-signoff: bench place final
-	status=0; \
-	signoff run signoff/menton_fsc.toml -D layout=$(LAYOUT_DIR) -D synthesis=$(SYNTH_DIR) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) scan-flush netlist-reset targets || status=1; \
+# --record renews runs/signoff.csv from the run, --release applies the release bars
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-base signoff-saturating bench-saturating
+bench-saturating:
+	$(MAKE) --no-print-directory bench BENCH_REVISION=saturating BENCH_DIR=$(ECO_BENCH_DIR)
+
+signoff:
+	@status=0; base=0; revision=0; started=$$(date +%s); \
+	step() { echo "signoff: $$1 at $$(( ($$(date +%s) - started) / 60 )) min"; }; \
+	step "base: bench, layout to GDS"; \
+	$(MAKE) --no-print-directory bench place final || { status=1; base=1; }; \
+	step "saturating revision: bench, ECO to GDS"; \
+	$(MAKE) --no-print-directory bench-saturating || status=1; \
+	if [ $$base -eq 0 ]; then $(MAKE) --no-print-directory eco eco-gds || { status=1; revision=1; }; else revision=1; fi; \
+	step "base: sign-off"; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	step "saturating revision: sign-off"; \
+	if [ $$revision -eq 0 ]; then $(MAKE) --no-print-directory signoff-saturating || status=1; \
+	else echo "signoff: the saturating revision was not built, so it is not signed off"; fi; \
+	step "base: own checks"; \
+	$(MAKE) --no-print-directory scan-flush netlist-reset targets || status=1; \
+	step "saturating revision: own checks"; \
+	$(MAKE) --no-print-directory checks-saturating || status=1; \
+	step "done, exit $$status"; \
 	exit $$status
+
+signoff-base:
+	signoff run signoff/menton_fsc.toml -D layout=$(LAYOUT_DIR) -D synthesis=$(SYNTH_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/menton_fsc
+
+signoff-saturating:
+	signoff run signoff/menton_fsc_eco.toml -D layout=$(ECO_BASE_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/menton_fsc_eco
 
 # Saturating revision as an ECO on the base's routed database
 # The patch is applied to a copy of the RTL, which is synthesized with the
@@ -205,10 +249,11 @@ $(ECO_DIR)/synth.done: $(ECO_DIR)/rtl/patched $(ECO_BASE_SYNTH)/choices.txt
 	touch $@
 
 # Edit list that turns the base's routed netlist into the revision's: the
-# saturation flag from new cells, its ORs and buffers from the base's spares
-$(ECO_EDITS): $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v $(ECO_BASE_DIR)/4_1_gplace.v scripts/eco_saturate.py
+# flag and the refill choice from new cells on the nets that the base keeps,
+# the ORs, AO22s and buffers from the base's spares
+$(ECO_EDITS): $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v scripts/eco_saturate.py
 	mkdir -p $(ECO_DIR)
-	$(PYTHON_EXE) scripts/eco_saturate.py --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v --early $(ECO_BASE_DIR)/4_1_gplace.v \
+	$(PYTHON_EXE) scripts/eco_saturate.py --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v \
 		--edits $@ --report $(ECO_DIR)/edits.rpt
 
 # The general match of run E02: the revision's netlist against the base's

@@ -193,7 +193,8 @@ Commands
      - new word
    * - 2
      - byte add
-     - ``w + zero_extend(p)`` modulo 2^64 (wraps in this revision)
+     - ``w + zero_extend(p)`` modulo 2^64 in the base revision, all ones
+       where the sum passes 2^64 - 1 in the saturating revision
      - new word
    * - 3
      - meter
@@ -213,8 +214,10 @@ Commands
      - zero
 
 In the saturating revision, a byte add whose sum exceeds 2^64 - 1 leaves the
-word at all ones and sets status bit 3. Nothing else differs between the
-revisions, and the ``ID`` register reads the same in both.
+word at all ones and sets status bit 3. Its stamp is then all ones too, so a
+meter on that word refills from an elapsed time of ``now + 1`` (modulo
+2^32). Nothing else differs between the revisions, and the ``ID`` register
+reads the same in both.
 
 Every command except configuration and the unknown opcodes reads the word, and
 allocates the line on a miss. Read leaves the line clean. Every other data

@@ -710,36 +710,52 @@ it low and it is carried through the W, R and O registers to the output. The
 synthesis script keeps these registers, so that the revision finds them in
 place.
 
-The revision is a patch in ``eco/`` that changes ``fsc_alu`` only. It adds the
-adder's carry out, buffers it to 64 bits and ORs it into each bit of the
-result, and it drives status bit 3. The stamp copy in T for a forwarded byte
-add must follow the same rule, and it sits in ``fsc_alu`` for that reason. The
-patch is applied by script to the routed base database, with the clock tree,
+The revision is a patch in ``eco/`` that changes ``fsc_alu`` only. A byte
+add saturates where its 64-bit sum carries out: its addend is below 2^54, so
+the carry out of bit 63 is the overflow. The flag ORs into each of the 64
+result bits ahead of ``fwd_word_q`` and drives status bit 3. A lookup that
+takes the saturated word from the execute stage reads its stamp as all ones,
+whose elapsed time is ``now + 1``, so its refill is ``(now + 1)`` shifted by
+the command's rate; the patch chooses that refill after the shift, so that
+the flag, which comes late, passes one gate before ``t_refill_q``. The patch
+is applied by script to the routed base database, with the clock tree,
 macros and pins frozen. It may add at most 300 cells and move at most 1% of
-instances (about 500 at 50,000 cells, estimate), and it is proved equivalent
-to the patched RTL and signed off to the same targets.
+instances (about 1,160 of R03's 116,131), and it is proved equivalent to the
+patched RTL and signed off to the same targets.
 
-The patch ORs one saturation flag into the 64 result bits and into the 32
-bits of the stamp that T forwards, and derives the flag from the byte-add
-bit, bit 63 of the old word and bit 63 of the sum. A trial synthesis (run
-E01) added 73 cells an ALU, 292 of the 300, before any buffer, tie or hold
-cell of the layout. The base therefore carries what the revision needs:
+A trial synthesis (run E01) added 73 cells an ALU, 292 of the 300, before any
+buffer, tie or hold cell of the layout, and the trials on R02 and R03 (run
+E02) showed that logic added after the routed adder cannot make the flag in
+time: on R03 the flag waited for bit 63 of the routed result, and the stamp
+OR put the whole forwarding path ahead of the refill's subtraction and shift
+(653 ps short). The base therefore carries what the revision needs:
 
-- The forwarded stamp is a kept net (``(* keep *)``), so that its 32 bits
-  exist in every netlist of the base as the point where the OR goes.
-- 124 spare cells beside each ALU: 104 two-input ORs and four each of AND3,
-  NOR2, inverter, AO21 and a x4 buffer, 496 in all, with one tie-low cell for
-  every eight spares (64). Global placement puts them on a grid at the
-  centroid of the ALU's forwarding registers, and repairs leave them alone.
-  The ECO takes ORs and gates from them, so that its own new cells are
-  mainly the flag's buffers and the repairs' cells.
+- Three kept nets (``(* keep *)``) in each ALU, which the base reads only
+  where it must: ``add_carry``, the carry out of bit 63, built beside the sum
+  as one 65-bit add; ``forward_hit``, the lookup's take of the forwarded
+  word, which loads ``t_forward_q``; and ``refill_after_saturation``, the 32
+  bits of ``(now + 1)`` shifted by the lookup's rate. The base reads
+  ``add_carry`` and ``refill_after_saturation`` nowhere; they cost about 450
+  cells. The layout holds all 136 of these nets (``dont_touch``) from the
+  scan swap on, so that every netlist of the base has them by name. Since
+  nothing in the base times the two unread ones, the layout moves their
+  cones beside the registers that the revision feeds, gives them budgets of
+  its own (800 ps to ``add_carry`` and 950 ps to each refill bit), and moves
+  them to SLVT (run R04).
+- 132 spare cells beside each ALU, all SLVT: 68 two-input ORs, 36 AO22s, 12
+  x4 buffers and four each of AND3, NOR2, inverter and AO21, 528 in all,
+  with one tie-low cell for every eight spares (68). Global placement puts
+  them on a grid at the centroid of the ALU's forwarding registers, and
+  repairs leave them alone. The ECO takes the result ORs, the refill AO22s
+  and the flags' buffers from them; its own new cells are an inverter, an
+  AND2, an AND3 and a NAND3 an ALU, and the repairs' buffers.
 
-The OR lies on the forwarding loop, and through the stamp on the paths from
-the execute stage into ``t_refill_q``. Run E01 measured the patch's added
-delay at 71 ps into ``fwd_word_q`` and 68 ps into ``t_refill_q``. The base
-keeps that delay plus 30 ps of setup slack on both after routing, 101 ps and
-98 ps, and every run record gives both beside the loops. When you read a run
-record, compare these slacks with the reserves, not with zero.
+The OR lies on the forwarding loop, and the AO22 on the paths from the
+execute stage into ``t_refill_q``. Run E01 measured the saturating logic at
+71 ps into ``fwd_word_q`` and 68 ps into ``t_refill_q``. The base keeps that
+delay plus 30 ps of setup slack on both after routing, 101 ps and 98 ps, and
+every run record gives both beside the loops. When you read a run record,
+compare these slacks with the reserves, not with zero.
 
 
 Floorplan

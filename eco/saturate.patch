@@ -1,14 +1,6 @@
 --- a/rtl/fsc_alu.v
 +++ b/rtl/fsc_alu.v
-@@ -48,6 +48,7 @@
-     wire [63:0] lookup_word;
-     wire        forward_match;
-     (* keep *) wire [31:0] forward_stamp;
-+    wire [31:0] saturated_stamp;
-     wire [31:0] elapsed_forward;
-     wire [31:0] elapsed;
-     wire [31:0] refill;
-@@ -67,6 +68,8 @@
+@@ -70,6 +70,8 @@
      wire        conform;
      wire [31:0] tokens_next;
      wire [63:0] result;
@@ -17,31 +9,48 @@
      wire        lookup_clock;
      wire        execute_clock;
  
-@@ -76,7 +79,8 @@
-     // Stamp that the command now in the execute stage will leave. An add
-     // carries into the stamp field, so its stamp is summed here from registers.
-     assign forward_stamp = t_meter_q ? t_now_q : (t_add_q ? (old_word[31:0] + t_operand_q[31:0]) : (t_mask_write_q ? merged[31:0] : old_word[31:0]));
--    assign elapsed_forward = now - forward_stamp;
-+    assign saturated_stamp = forward_stamp | {32{saturate}};
-+    assign elapsed_forward = now - saturated_stamp;
+@@ -101,12 +103,12 @@
+     assign elapsed = lookup_way ? way_elapsed[1] : way_elapsed[0];
  
-     // Old word and elapsed time for either way, so that the tag compare only picks one at the end
-     assign stored_word[0] = way0_word;
-@@ -149,6 +153,13 @@
+     // Meter refill and burst margin, ahead of the loop
+-    assign refill = elapsed >> lookup_operand[51:48];
++    // A lookup that takes a saturated word from the execute stage reads its
++    // stamp as all ones, whose elapsed time is now + 1. That refill is chosen
++    // after the shift, so that the saturation flag comes late.
++    assign refill = (forward_hit & saturate) ? refill_after_saturation : (elapsed >> lookup_operand[51:48]);
+ 
+-    // Refill from a stamp of all ones, whose elapsed time is now + 1. This
+-    // revision reads it nowhere; it is kept as a net for the saturating
+-    // revision, which chooses it for a lookup that takes a saturated word
+-    // from the execute stage, so that the choice comes after the shift.
++    // Refill from a stamp of all ones
+     assign refill_after_saturation = (now + 32'd1) >> lookup_operand[51:48];
+     assign burst_left = {1'b0, lookup_operand[47:16]} - {17'd0, lookup_operand[15:0]};
+ 
+@@ -137,8 +139,8 @@
+ 
+     // Add and byte add
+     assign addend = t_byte_q ? {10'd0, t_operand_q} : {{10{t_operand_q[53]}}, t_operand_q};
+-    // The carry out of bit 63 is kept as a net for the saturating revision,
+-    // built beside the sum; this revision reads it nowhere.
++    // The carry out of bit 63, built beside the sum, flags a byte add that
++    // saturates.
+     assign {add_carry, sum} = {1'b0, old_word} + {1'b0, addend};
+ 
+     // Masked write
+@@ -163,6 +165,11 @@
      // Result select
      assign result = ({64{t_pass_q}} & old_word) | ({64{t_add_q}} & sum) | ({64{t_meter_q}} & {tokens_next, t_now_q}) | ({64{t_mask_write_q}} & merged);
  
-+    // Saturate a byte add at all ones, the result and the stamp forwarded to T alike.
-+    // A byte add's addend is below 2^54 and the result select then passes the
-+    // sum alone, so the add carries out of bit 63 exactly when that bit falls
-+    // from one to zero.
-+    assign saturate = t_byte_q & old_word[63] & ~result[63];
++    // Saturate a byte add at all ones where its 64-bit sum carries out. A
++    // byte add's addend is below 2^54, so the carry is the overflow.
++    assign saturate = t_byte_q & add_carry;
 +    assign saturated_result = result | {64{saturate}};
 +
      fsc_clock_gate u_execute_gate (
          .clk         (clk),
          .enable      (execute_load | ~rst_n),
-@@ -156,11 +167,11 @@
+@@ -170,11 +177,11 @@
          .gated_clk   (execute_clock)
      );
  

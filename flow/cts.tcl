@@ -19,6 +19,7 @@ foreach corner {slow fast} suffix {SS FF} {
 }
 read_db $layout_dir/4_3_dplace.odb
 read_constraints
+revision_budgets
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
@@ -274,6 +275,7 @@ foreach entry $hung {
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+revision_budgets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)

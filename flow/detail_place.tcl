@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_2_stitch
 read_constraints
+revision_budgets
 
 # Repair slew, load and fanout after stitching, then setup, then legalize
 saturation_cones_to_slvt

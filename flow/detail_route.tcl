@@ -19,6 +19,7 @@ read_db $layout_dir/6_groute.odb
 read_guides $layout_dir/6_groute.guide
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+revision_budgets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -63,6 +64,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
 read_sdc $::env(LAYOUT_SDC)
+revision_budgets
 set_propagated_clock [all_clocks]
 
 # Repair hold on the extracted wires, then route the new buffers

@@ -124,8 +124,13 @@ proc attach {inst pin net_name} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
+  # The nets that the base keeps for the revision are do-not-touch; they
+  # stay so once their new loads are on
   set net [edit_net $net_name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   touch $net
 }
 
@@ -201,6 +206,12 @@ foreach line $lines {
       lassign $words - inst_name pin net_name
       attach [edit_inst $inst_name] $pin $net_name
     }
+    disconnect {
+      lassign $words - inst_name pin
+      set iterm [[edit_inst $inst_name] findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
     remove {
       set inst [find_object Inst [lindex $words 1]]
       foreach iterm [$inst getITerms] {
@@ -245,10 +256,40 @@ dict for {name inst} $new_cells {
     dict set fresh $name $inst
   }
 }
+# A cell that feeds registers alone, such as an OR or AO22 ahead of a data
+# pin, goes beside them
+proc register_loads {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst || ![$other isInputSignal]} {
+        continue
+      }
+      if {![[[$other getInst] getMaster] isSequential]} {
+        return {}
+      }
+      lappend points [inst_center [$other getInst]]
+    }
+  }
+  return $points
+}
 set estimate [dict create]
 for {set round 0} {$round < 10} {incr round} {
   dict for {name inst} $fresh {
-    set points {}
+    set points [register_loads $inst]
+    if {[llength $points] > 0} {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set estimate $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
@@ -281,15 +322,48 @@ for {set round 0} {$round < 10} {incr round} {
     }
   }
 }
+# Keep the new cells clear of the macros. The centroid of an ALU's
+# connections falls on its tag macro, and cells legalized against a macro's
+# edge crowd the wires that come down beside it to the cells' pins.
+set clearance [to_dbu $::env(ECO_MACRO_CLEARANCE)]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+}
+proc clear_of_macros {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+    }
+  }
+  return [list $x $y]
+}
+set cleared_cells 0
 dict for {name inst} $fresh {
   if {![dict exists $estimate $name]} {
     error "new cell $name has no placed neighbour"
   }
   lassign [dict get $estimate $name] x y
+  lassign [clear_of_macros $x $y] clear_x clear_y
+  if {$clear_x != $x || $clear_y != $y} {
+    incr cleared_cells
+    set x $clear_x
+    set y $clear_y
+  }
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+note "placement: [dict size $fresh] new and used spare cells placed at their connections, $cleared_cells of them\
+  moved clear of a macro"
 
 # Legalize with every base cell locked, then give them back their status
 # Only new and resized cells may move.
@@ -441,6 +515,20 @@ proc snapshot {} {
   }
   return $state
 }
+# Nets that the router's violation report names
+proc violation_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  if {[dict size $names] == 0} {
+    error "the router reports violations, but $report names no net"
+  }
+  return [dict keys $names]
+}
 proc route_changes {label} {
   global block touched_nets base_cells reports rerouted routed_state
   set now [snapshot]
@@ -485,6 +573,33 @@ proc route_changes {label} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco.drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   note "$label: $count nets routed again, router violations: $violations"
+
+  # Where the router stops with violations, which it does once their count no
+  # longer falls in one call, take away the wires of every net that a
+  # violation names and route those nets again from the global route
+  for {set call 2} {$violations > 0 && $call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+    set named [violation_nets $reports/eco.drc.rpt]
+    global_route -start_incremental
+    set cleared 0
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the router's violation report names a net $name that the database does not have"
+      }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+        incr cleared
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco.drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    note "$label, call $call of the router, $cleared nets of the violations routed anew: violations $violations"
+  }
   set routed_state [snapshot]
 
   # Stop on violations, which also keep the extraction from running, once

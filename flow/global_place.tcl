@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_scan
 read_constraints
+revision_budgets
 
 # Buffer the ports, so that every port that switches has a cell of its own
 buffer_ports
@@ -105,10 +106,119 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Move the logic that feeds only a kept net beside the register that the
+# saturating revision feeds from it: each bit of refill_after_saturation to
+# its t_refill_q bit, add_carry to t_byte_q. The base reads these nets
+# nowhere, so the placer leaves their cones by their inputs, 10 to 20 um
+# from those registers and across the tag macro from them.
+set kept_targets [dict create]
+set kept_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank_(\d)[./]u_alu[./](t_refill_q\\?\[(\d+)\\?\]|t_byte_q)} [$inst getName] -> bank register bit]} {
+    set key [expr {$register eq "t_byte_q" ? "$bank carry" : "$bank $bit"}]
+    dict set kept_registers $key [$inst getLocation]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^u_bank_(\d)[./]u_alu[./](add_carry|refill_after_saturation\\?\[(\d+)\\?\])$} [$net getName] -> bank kind bit]} {
+    set key [expr {$kind eq "add_carry" ? "$bank carry" : "$bank $bit"}]
+    if {![dict exists $kept_registers $key]} {
+      error "no register beside which to place the cone of [$net getName]"
+    }
+    dict set kept_targets [$net getName] [list $bank [dict get $kept_registers $key]]
+  }
+}
+if {[dict size $kept_targets] != 132} {
+  error "[dict size $kept_targets] unread kept nets found, expected 132"
+}
+proc cell_output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+proc movable_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"
+    && ![string match TIE* [$master getName]] && ![$inst isDoNotTouch]}]
+}
+set moved_cone_cells 0
+for {set bank 0} {$bank < 4} {incr bank} {
+  # Grow each bank's cone backwards from the kept nets' drivers: a cell joins
+  # when every load of its outputs is in the cone
+  set cone [dict create]
+  dict for {name target} $kept_targets {
+    lassign $target net_bank location
+    if {$net_bank != $bank} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend cone [[$iterm getInst] getName] $location
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    dict for {name locations} $cone {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set driver [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $cone [$driver getName]] || ![movable_logic $driver]} {
+            continue
+          }
+          set inside 1
+          set reached {}
+          foreach output [cell_output_nets $driver] {
+            if {[llength [$output getBTerms]] > 0} {
+              set inside 0
+            }
+            foreach load [$output getITerms] {
+              if {[$load isInputSignal]} {
+                set load_name [[$load getInst] getName]
+                if {![dict exists $cone $load_name]} {
+                  set inside 0
+                } else {
+                  lappend reached {*}[dict get $cone $load_name]
+                }
+              }
+            }
+          }
+          if {$inside} {
+            dict set cone [$driver getName] $reached
+            set grown 1
+          }
+        }
+      }
+    }
+  }
+
+  # Put each cell at the mean place of the registers that it reaches
+  dict for {name locations} $cone {
+    set x 0
+    set y 0
+    foreach location $locations {
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    [$block findInst $name] setLocation [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]
+    incr moved_cone_cells
+  }
+  puts "kept cones: [dict size $cone] cells of bank $bank moved beside the registers that the revision feeds from them"
+}
+
 # Place spare cells beside each ALU for the saturating revision, whose ECO
-# ORs a saturation flag into the 64 result bits and the 32 forwarded stamp
-# bits of each ALU. Their inputs are tied low, a tie cell for every few
-# spares, and repairs leave them alone.
+# ORs a saturation flag into the 64 result bits and chooses each of the 32
+# refill bits with an AO22. Their inputs are tied low, a tie cell for every
+# few spares, and repairs leave them alone.
 set db [ord::get_db]
 set spare_count 0
 for {set bank 0} {$bank < 4} {incr bank} {

@@ -18,6 +18,7 @@ foreach corner {slow fast} suffix {SS FF} {
 read_db $layout_dir/5_2_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+revision_budgets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)

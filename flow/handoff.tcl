@@ -24,12 +24,12 @@ foreach macro $::env(LAYOUT_MACROS) {
 }
 read_db $layout_dir/final.odb
 
-# Extract the wires once, in the slow session, and read them back in both
-if {$corner eq "slow"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff/menton_fsc.spef
-}
-read_spef $handoff/menton_fsc.spef
+# Extract the wires in each corner's session and write them for that corner.
+# The kit has one set of extraction rules, so both files hold the same
+# extraction; each is named for its corner as the integrator reads it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $handoff/menton_fsc_$corner.spef
+read_spef $handoff/menton_fsc_$corner.spef
 
 # Clock the view in the functional mode. The ports get no driving cell and
 # no load, so that the view's arcs leave the integrator's own drive and load

@@ -53,5 +53,22 @@ dict for {master count} $others {
   puts "not swapped: $count of $master"
 }
 
+# Hold the nets that the base keeps for the saturating revision: each ALU's
+# carry out of bit 63, the lookup's take of the forwarded word, and the
+# refill from a stamp of all ones. The revision's ECO connects to them by
+# name, so no repair may buffer, fold or remove them. The scan swap above
+# rebuilds the flip-flops on them, so they are held from here on.
+set kept_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^u_bank_[0-3][./]u_alu[./](add_carry|forward_hit|refill_after_saturation\\?\[\d+\\?\])$} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+if {$kept_nets != $::env(ECO_KEPT_NETS)} {
+  error "$kept_nets nets kept for the saturating revision, expected $::env(ECO_KEPT_NETS)"
+}
+puts "scan: $kept_nets nets kept for the saturating revision"
+
 global_connect
 save_stage 3_scan

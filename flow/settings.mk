@@ -55,9 +55,14 @@ export SCAN_CLOCK_PENALTY ?= 12
 
 # Placement
 export REGION_NET_FANOUT ?= 40
-# Spares for the saturating revision: 96 ORs an ALU and the flag's few gates and buffers
-export SPARE_CELLS      ?= OR2x2_ASAP7_75t_L 104 AND3x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 \
-	AO21x1_ASAP7_75t_L 4 BUFx4_ASAP7_75t_L 4
+# Spares for the saturating revision, an ALU: 64 ORs for the result bits, 32
+# AO22s for the refill choice, buffers for the two flags, and a few gates in
+# hand, all SLVT since they sit on the forwarding loop and the refill paths
+export SPARE_CELLS      ?= OR2x2_ASAP7_75t_SL 68 AO22x1_ASAP7_75t_SL 36 BUFx4_ASAP7_75t_SL 12 AND3x1_ASAP7_75t_SL 4 \
+	NOR2x1_ASAP7_75t_SL 4 INVx1_ASAP7_75t_SL 4 AO21x1_ASAP7_75t_SL 4
+# Nets that the base keeps for the revision: add_carry, forward_hit and 32
+# bits of refill_after_saturation in each of the four ALUs
+export ECO_KEPT_NETS    ?= 136
 export SPARE_TIE        ?= TIELOx1_ASAP7_75t_L
 export SPARE_TIE_FANOUT ?= 8
 export SPARE_COLUMNS    ?= 16
@@ -70,6 +75,11 @@ export LOOP_SLVT_PINS   ?= u_bank_*u_alu*fwd_word_q*/D
 export STAMP_SLVT_PINS  ?= u_bank_*u_alu*t_refill_q*/D
 export STAMP_SLVT_STARTS ?= u_bank_*u_alu*t_* u_bank_*u_alu*fwd_word_q*
 export STAMP_SLVT_BELOW ?= 120
+# Layout's own budgets in ps, from the launching clock pin, for the kept nets
+# that the base reads nowhere: the revision adds the flag, its buffers and an
+# OR after the carry (about 130 ps), and an AO22 after each refill bit
+export KEPT_CARRY_BUDGET  ?= 800
+export KEPT_REFILL_BUDGET ?= 950
 
 # Clock tree
 export CLOCK_WIRE_LAYER  ?= M5
@@ -109,3 +119,7 @@ export HANDOFF_PERIOD    ?= 1111
 # ECO of the saturating revision
 # Spares that the edits use are placed again at their connections
 export ECO_MOVE_SPARES  ?= 1
+# Least distance in um from a macro at which new and used spare cells are placed
+export ECO_MACRO_CLEARANCE ?= 3.0
+# Calls of the detailed router on the ECO's changed nets while violations are left
+export ECO_ROUTE_CALLS  ?= 3

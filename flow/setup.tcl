@@ -75,6 +75,8 @@ proc to_um {value} {
 proc saturation_cones_to_slvt {} {
   set loop_pins [get_pins -hierarchical $::env(LOOP_SLVT_PINS)]
   set cells [get_fanin -to $loop_pins -flat -only_cells -trace_arcs timing]
+  lappend cells {*}[get_fanin -to [concat [kept_driver_pins add_carry] [kept_driver_pins refill_after_saturation]] \
+    -flat -only_cells -trace_arcs timing]
   set stamp_pins [get_pins -hierarchical $::env(STAMP_SLVT_PINS)]
   set stamp_starts {}
   foreach cell [get_cells -hierarchical $::env(STAMP_SLVT_STARTS)] {
@@ -113,6 +115,37 @@ proc saturation_cones_to_slvt {} {
     }
   }
   puts "saturation cones: [llength $loop_pins] forwarding and [llength $stamp_pins] refill endpoints, $stamp_cells cells on the stamp paths below $::env(STAMP_SLVT_BELOW) ps, $swapped cells moved to SLVT"
+}
+
+# Output pins that drive one kind of the nets that the base keeps for the
+# saturating revision and reads nowhere
+proc kept_driver_pins {kind} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp "^u_bank_\\d\[./\]u_alu\[./\]${kind}(\\\\?\\\[\\d+\\\\?\\\])?\$" [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+          lappend pins [get_pins $inst/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set expected [dict get {add_carry 4 refill_after_saturation 128} $kind]
+  if {[llength $pins] != $expected} {
+    error "[llength $pins] drivers of the kept nets $kind, expected $expected"
+  }
+  return $pins
+}
+
+# Time the kept nets that the base reads nowhere as the revision will read
+# them, since nothing else sizes their cones: the carry out leaves time for
+# the flag, its buffers and the result OR, and each refill bit for the AO22
+# ahead of t_refill_q. These budgets are the layout's own; the sign-off
+# constraints hold nothing at these nets.
+proc revision_budgets {} {
+  set_max_delay -ignore_clock_latency $::env(KEPT_CARRY_BUDGET) -to [kept_driver_pins add_carry]
+  set_max_delay -ignore_clock_latency $::env(KEPT_REFILL_BUDGET) -to [kept_driver_pins refill_after_saturation]
 }
 
 # Worst setup slack of the paths from a bank's execute stage into its meter

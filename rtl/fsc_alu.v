@@ -47,13 +47,16 @@ module fsc_alu (
     wire [31:0] way_elapsed [0:1];
     wire [63:0] lookup_word;
     wire        forward_match;
-    (* keep *) wire [31:0] forward_stamp;
+    (* keep *) wire forward_hit;
+    wire [31:0] forward_stamp;
     wire [31:0] elapsed_forward;
     wire [31:0] elapsed;
     wire [31:0] refill;
+    (* keep *) wire [31:0] refill_after_saturation;
     wire [32:0] burst_left;
     wire [63:0] old_word;
     wire [63:0] addend;
+    (* keep *) wire add_carry;
     wire [63:0] sum;
     wire [63:0] merged;
     wire [31:0] tokens;
@@ -75,6 +78,8 @@ module fsc_alu (
 
     // Stamp that the command now in the execute stage will leave. An add
     // carries into the stamp field, so its stamp is summed here from registers.
+    // The saturating revision leaves this stamp as it is: a saturated word's
+    // stamp is all ones, and its refill is chosen after the shift below.
     assign forward_stamp = t_meter_q ? t_now_q : (t_add_q ? (old_word[31:0] + t_operand_q[31:0]) : (t_mask_write_q ? merged[31:0] : old_word[31:0]));
     assign elapsed_forward = now - forward_stamp;
 
@@ -92,10 +97,17 @@ module fsc_alu (
 
     assign lookup_word = lookup_config ? {23'd0, lookup_operand[40:0]} : (lookup_way ? way_word[1] : way_word[0]);
     assign forward_match = lookup_way ? way_forward[1] : way_forward[0];
+    assign forward_hit = forward_match & ~lookup_config;
     assign elapsed = lookup_way ? way_elapsed[1] : way_elapsed[0];
 
     // Meter refill and burst margin, ahead of the loop
     assign refill = elapsed >> lookup_operand[51:48];
+
+    // Refill from a stamp of all ones, whose elapsed time is now + 1. This
+    // revision reads it nowhere; it is kept as a net for the saturating
+    // revision, which chooses it for a lookup that takes a saturated word
+    // from the execute stage, so that the choice comes after the shift.
+    assign refill_after_saturation = (now + 32'd1) >> lookup_operand[51:48];
     assign burst_left = {1'b0, lookup_operand[47:16]} - {17'd0, lookup_operand[15:0]};
 
     fsc_clock_gate u_lookup_gate (
@@ -110,7 +122,7 @@ module fsc_alu (
         t_operand_q <= lookup_operand;
         t_refill_q <= refill;
         t_now_q <= now;
-        t_forward_q <= forward_match & ~lookup_config;
+        t_forward_q <= forward_hit;
         t_pass_q <= (lookup_opcode == 3'd0) | lookup_config;
         t_add_q <= (lookup_opcode == 3'd1) | (lookup_opcode == 3'd2);
         t_byte_q <= (lookup_opcode == 3'd2);
@@ -125,7 +137,9 @@ module fsc_alu (
 
     // Add and byte add
     assign addend = t_byte_q ? {10'd0, t_operand_q} : {{10{t_operand_q[53]}}, t_operand_q};
-    assign sum = old_word + addend;
+    // The carry out of bit 63 is kept as a net for the saturating revision,
+    // built beside the sum; this revision reads it nowhere.
+    assign {add_carry, sum} = {1'b0, old_word} + {1'b0, addend};
 
     // Masked write
     generate

@@ -1,18 +1,26 @@
 #!/usr/bin/env python3
 """Edit list of the saturating revision on the base's routed netlist
 
-The revision ORs one saturation flag into each ALU's 64 result bits (the data
-inputs of fwd_word_q) and into the 32 bits of the forwarded stamp (the kept
-net forward_stamp), and drives the overflow register with the flag, as
-eco/saturate.patch writes it:
+The revision changes each ALU as eco/saturate.patch writes it:
 
-    saturate = t_byte_q & old_word[63] & ~result[63]
-    old_word[63] = t_forward_q ? fwd_word_q[63] : t_word_q[63]
+    saturate = t_byte_q & add_carry
+    fwd_word_q <= result | {64{saturate}}
+    result_overflow_q <= saturate
+    refill = (forward_hit & saturate) ? refill_after_saturation : (elapsed >> shift)
 
-The flip-flops have only an inverted output, so the flag is built as
-NOR3(~t_byte_q, ~old_word[63], result[63]) with ~old_word[63] from an AO22
-and an inverter. Four buffers spread it to the 97 loads. The ORs and the
-buffers are taken from the spare cells that the base placed beside each ALU.
+add_carry, forward_hit and refill_after_saturation are nets that the base
+keeps for the revision, so the edits start from them:
+
+- new cells beside the ALU: an inverter that gives t_byte_q from its flop's
+  inverted output, an AND2 for the flag, and an AND3 and a NAND3 for the
+  refill choice and its complement (16 cells in all);
+- from the spares that the base placed beside the ALU: four buffers that
+  spread the flag to the 64 result ORs and the overflow register, two
+  buffers each for the choice and its complement, 64 ORs ahead of the
+  fwd_word_q bits and 32 AO22s ahead of the t_refill_q bits.
+
+The overflow register's tie cell stays in place without a net. The script
+fails if a register, a kept net or enough spares are missing.
 """
 
 import argparse
@@ -21,10 +29,13 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-FLAG_CELLS = {"inverter": "INVx1_ASAP7_75t_SL", "select": "AO22x1_ASAP7_75t_SL", "flag": "NOR3x1_ASAP7_75t_SL"}
+NEW_CELLS = {"inverter": "INVx1_ASAP7_75t_SL", "flag": "AND2x2_ASAP7_75t_SL", "select": "AND3x1_ASAP7_75t_SL",
+             "select_n": "NAND3x1_ASAP7_75t_SL"}
 OUTPUT_PINS = {"Y", "QN", "CON", "SN", "L", "H", "GCLK"}
-ORS_PER_ALU = 96
-BUFFERS_PER_ALU = 4
+RESULT_BITS = 64
+REFILL_BITS = 32
+FLAG_BUFFERS = 4
+SELECT_BUFFERS = 2
 
 
 def progress(message):
@@ -44,6 +55,7 @@ def plain(name):
 def read_netlist(path):
     instances = {}
     loads = {}
+    drivers = {}
     with open(path) as handle:
         text = handle.read()
     for master, name, body in INSTANCE.findall(text):
@@ -52,8 +64,11 @@ def read_netlist(path):
         pins = {pin: plain(net) for pin, net in PIN.findall(body)}
         instances[plain(name)] = (master, pins)
         for pin, net in pins.items():
-            loads.setdefault(net, []).append((plain(name), pin))
-    return instances, loads
+            if pin in OUTPUT_PINS:
+                drivers.setdefault(net, []).append((plain(name), pin))
+            else:
+                loads.setdefault(net, []).append((plain(name), pin))
+    return instances, loads, drivers
 
 
 def one(instances, pattern, what):
@@ -63,30 +78,16 @@ def one(instances, pattern, what):
     return found[0]
 
 
-def complement_of(early, stamp, loads):
-    """Output net of an inverter on the stamp bit in the placed netlist, if the routed one has it"""
-    if early is None:
-        return None
-    instances, early_loads = early
-    for inst, pin in early_loads.get(stamp, []):
-        master, pins = instances[inst]
-        if master.startswith("INV") and pin == "A" and pins.get("Y") in loads:
-            return pins["Y"]
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="routed netlist of the base")
-    parser.add_argument("--early", help="placed netlist of the base, from before the repairs of the tree and routes")
     parser.add_argument("--edits", required=True, help="edit list to write")
     parser.add_argument("--report", required=True, help="report to write")
     options = parser.parse_args()
 
     progress(f"reading {options.base}")
-    instances, loads = read_netlist(options.base)
+    instances, loads, drivers = read_netlist(options.base)
     progress(f"{len(instances)} instances")
-    early = read_netlist(options.early) if options.early else None
     edits = [f"# edits of the saturating revision onto {options.base}, written by scripts/eco_saturate.py"]
     report = []
     used = 0
@@ -95,142 +96,128 @@ def main():
 
     for bank in range(4):
         prefix = rf"u_bank_{bank}\.u_alu\."
+        alu = f"u_bank_{bank}.u_alu."
 
-        # Registers and nets that the flag reads
         def register(name, what):
             return one(instances, prefix + name + r"\$_\w+", what)
 
-        byte = register(r"t_byte_q", "t_byte_q")
-        forward = register(r"t_forward_q", "t_forward_q")
-        word63 = register(r"t_word_q\[63\]", "t_word_q[63]")
-        overflow = register(r"result_overflow_q", "result_overflow_q")
-        results = {bit: register(rf"fwd_word_q\[{bit}\]", f"fwd_word_q[{bit}]") for bit in range(64)}
-        byte_n = instances[byte][1]["QN"]
-        forward_n = instances[forward][1]["QN"]
-        word63_n = instances[word63][1]["QN"]
-        result63_n = instances[results[63]][1]["QN"]
-        result63 = instances[results[63]][1]["D"]
+        def kept(name):
+            if len(drivers.get(alu + name, [])) != 1:
+                fail(f"the kept net {alu + name} has {len(drivers.get(alu + name, []))} drivers in {options.base}, "
+                     "expected one")
+            return alu + name
 
-        # Spares of this ALU by master
+        byte = register(r"t_byte_q", "t_byte_q")
+        overflow = register(r"result_overflow_q", "result_overflow_q")
+        results = [register(rf"fwd_word_q\[{bit}\]", f"fwd_word_q[{bit}]") for bit in range(RESULT_BITS)]
+        refills = [register(rf"t_refill_q\[{bit}\]", f"t_refill_q[{bit}]") for bit in range(REFILL_BITS)]
+        carry = kept("add_carry")
+        hit = kept("forward_hit")
+        saturated_refill = [kept(f"refill_after_saturation[{bit}]") for bit in range(REFILL_BITS)]
+        byte_n = instances[byte][1]["QN"]
+
+        # Spares of this ALU by family, in the order the base made them
         spares = {}
         for name, (master, _) in instances.items():
             if re.fullmatch(rf"eco_spare_{bank}_\d+", name):
                 spares.setdefault(master.split("_ASAP7")[0], []).append(name)
         for family in spares:
             spares[family].sort(key=lambda name: int(name.rsplit("_", 1)[1]))
-        ors = [name for family, names in spares.items() if family.startswith("OR2") for name in names]
-        buffers = [name for family, names in spares.items() if family.startswith("BUF") for name in names]
-        if len(ors) < ORS_PER_ALU or len(buffers) < BUFFERS_PER_ALU:
-            fail(f"bank {bank} has {len(ors)} spare ORs and {len(buffers)} spare buffers, "
-                 f"the revision needs {ORS_PER_ALU} and {BUFFERS_PER_ALU}")
+        ors = spares.get("OR2x2", [])
+        selects = spares.get("AO22x1", [])
+        buffers = spares.get("BUFx4", [])
+        need_buffers = FLAG_BUFFERS + 2 * SELECT_BUFFERS
+        if len(ors) < RESULT_BITS or len(selects) < REFILL_BITS or len(buffers) < need_buffers:
+            fail(f"bank {bank} has {len(ors)} spare ORs, {len(selects)} AO22s and {len(buffers)} buffers; "
+                 f"the revision needs {RESULT_BITS}, {REFILL_BITS} and {need_buffers}")
 
-        # The flag from new cells beside the forwarding registers
+        # The flag and the refill choice from new cells
         edits.append(f"# bank {bank}")
-        forward_p = f"eco_{bank}_forward"
-        old63_n = f"eco_{bank}_old_word_63_n"
+        byte_p = f"eco_{bank}_byte"
         flag = f"eco_{bank}_saturate"
-        for net in (forward_p, old63_n, flag):
+        select = f"eco_{bank}_select"
+        select_n = f"eco_{bank}_select_n"
+        for net in (byte_p, flag, select, select_n):
             edits.append(f"net {net}")
         edits += [
-            f"cell eco_{bank}_forward_inv {FLAG_CELLS['inverter']}",
-            f"connect eco_{bank}_forward_inv A {forward_n}",
-            f"connect eco_{bank}_forward_inv Y {forward_p}",
-            f"cell eco_{bank}_old_word_63 {FLAG_CELLS['select']}",
-            f"connect eco_{bank}_old_word_63 A1 {forward_p}",
-            f"connect eco_{bank}_old_word_63 A2 {result63_n}",
-            f"connect eco_{bank}_old_word_63 B1 {forward_n}",
-            f"connect eco_{bank}_old_word_63 B2 {word63_n}",
-            f"connect eco_{bank}_old_word_63 Y {old63_n}",
-            f"cell eco_{bank}_flag {FLAG_CELLS['flag']}",
-            f"connect eco_{bank}_flag A {byte_n}",
-            f"connect eco_{bank}_flag B {old63_n}",
-            f"connect eco_{bank}_flag C {result63}",
+            f"cell eco_{bank}_byte_inv {NEW_CELLS['inverter']}",
+            f"connect eco_{bank}_byte_inv A {byte_n}",
+            f"connect eco_{bank}_byte_inv Y {byte_p}",
+            f"cell eco_{bank}_flag {NEW_CELLS['flag']}",
+            f"connect eco_{bank}_flag A {byte_p}",
+            f"connect eco_{bank}_flag B {carry}",
             f"connect eco_{bank}_flag Y {flag}",
+            f"cell eco_{bank}_select_and {NEW_CELLS['select']}",
+            f"connect eco_{bank}_select_and A {byte_p}",
+            f"connect eco_{bank}_select_and B {hit}",
+            f"connect eco_{bank}_select_and C {carry}",
+            f"connect eco_{bank}_select_and Y {select}",
+            f"cell eco_{bank}_select_nand {NEW_CELLS['select_n']}",
+            f"connect eco_{bank}_select_nand A {byte_p}",
+            f"connect eco_{bank}_select_nand B {hit}",
+            f"connect eco_{bank}_select_nand C {carry}",
+            f"connect eco_{bank}_select_nand Y {select_n}",
         ]
-        added += 3
+        added += 4
 
-        # Spread the flag through four spare buffers
-        spread = []
-        for index, spare in enumerate(buffers[:BUFFERS_PER_ALU]):
-            net = f"eco_{bank}_saturate_{index}"
-            spread.append(net)
-            master = instances[spare][0]
-            edits += [f"net {net}", f"spare eco_{bank}_saturate_buffer_{index} {spare} {master}",
-                      f"connect eco_{bank}_saturate_buffer_{index} A {flag}",
-                      f"connect eco_{bank}_saturate_buffer_{index} Y {net}"]
-            used += 1
+        # Spread the flag and the choice through spare buffers
+        def spread(source, count, label, start):
+            nets = []
+            for index in range(count):
+                spare = buffers[start + index]
+                net = f"eco_{bank}_{label}_{index}"
+                nets.append(net)
+                edits.extend([f"net {net}", f"spare eco_{bank}_{label}_buffer_{index} {spare} {instances[spare][0]}",
+                              f"connect eco_{bank}_{label}_buffer_{index} A {source}",
+                              f"connect eco_{bank}_{label}_buffer_{index} Y {net}"])
+            return nets
+
+        flags = spread(flag, FLAG_BUFFERS, "saturate", 0)
+        chosen = spread(select, SELECT_BUFFERS, "select", FLAG_BUFFERS)
+        chosen_n = spread(select_n, SELECT_BUFFERS, "select_n", FLAG_BUFFERS + SELECT_BUFFERS)
+        used += need_buffers
 
         # OR the flag into each result bit ahead of its register
-        for bit in range(64):
+        for bit in range(RESULT_BITS):
             spare = ors[bit]
-            master = instances[spare][0]
             name = f"eco_{bank}_result_or_{bit}"
             net = f"eco_{bank}_result_{bit}"
-            edits += [f"net {net}", f"spare {name} {spare} {master}",
+            edits += [f"net {net}", f"spare {name} {spare} {instances[spare][0]}",
                       f"connect {name} A {instances[results[bit]][1]['D']}",
-                      f"connect {name} B {spread[bit % BUFFERS_PER_ALU]}",
+                      f"connect {name} B {flags[bit * FLAG_BUFFERS // RESULT_BITS]}",
                       f"connect {name} Y {net}",
                       f"reconnect {results[bit]} D {net}"]
             used += 1
 
-        # OR the flag into each bit of the forwarded stamp, ahead of all its loads
-        flag_n_made = False
-        for bit in range(32):
-            stamp = f"u_bank_{bank}.u_alu.forward_stamp[{bit}]"
-            stamp_loads = [(inst, pin) for inst, pin in loads.get(stamp, []) if pin not in OUTPUT_PINS]
-            if not stamp_loads:
-                # The layout's repairs can fold the bit and the inverter behind it
-                # into one inverting gate, which leaves only the bit's complement.
-                # The placed netlist names the inverter's output, and the bit
-                # becomes ~(stamp | flag) = ~stamp & ~flag on that net.
-                complement = complement_of(early, stamp, loads)
-                if complement is None:
-                    fail(f"the kept net {stamp} has no loads in {options.base}, and no inverter of it in {options.early}")
-                if not flag_n_made:
-                    spare = spares["INVx1"].pop(0)
-                    edits += [f"net {flag}_n", f"spare eco_{bank}_saturate_inv {spare} {instances[spare][0]}",
-                              f"connect eco_{bank}_saturate_inv A {flag}", f"connect eco_{bank}_saturate_inv Y {flag}_n"]
-                    flag_n_made = True
-                    used += 1
-                complement_loads = [(inst, pin) for inst, pin in loads[complement] if pin not in OUTPUT_PINS]
-                spare = spares["AND3x1"].pop(0)
-                name = f"eco_{bank}_stamp_and_{bit}"
-                net = f"eco_{bank}_stamp_{bit}_n"
-                edits += [f"net {net}"]
-                for inst, pin in complement_loads:
-                    edits.append(f"reconnect {inst} {pin} {net}")
-                edits += [f"spare {name} {spare} {instances[spare][0]}",
-                          f"connect {name} A {complement}", f"connect {name} B {flag}_n",
-                          f"connect {name} C {flag}_n", f"connect {name} Y {net}"]
-                used += 1
-                report.append(f"bank {bank}: stamp bit {bit} only as its complement {complement}, "
-                              f"{len(complement_loads)} loads, ANDed with the flag's complement")
-                continue
-            spare = ors[64 + bit]
-            master = instances[spare][0]
-            name = f"eco_{bank}_stamp_or_{bit}"
-            net = f"eco_{bank}_stamp_{bit}"
-            edits += [f"net {net}"]
-            for inst, pin in stamp_loads:
-                edits.append(f"reconnect {inst} {pin} {net}")
-            edits += [f"spare {name} {spare} {master}",
-                      f"connect {name} A {stamp}",
-                      f"connect {name} B {spread[bit % BUFFERS_PER_ALU]}",
-                      f"connect {name} Y {net}"]
+        # Choose each refill bit ahead of its register
+        for bit in range(REFILL_BITS):
+            spare = selects[bit]
+            name = f"eco_{bank}_refill_select_{bit}"
+            net = f"eco_{bank}_refill_{bit}"
+            group = bit * SELECT_BUFFERS // REFILL_BITS
+            edits += [f"net {net}", f"spare {name} {spare} {instances[spare][0]}",
+                      f"connect {name} A1 {chosen[group]}",
+                      f"connect {name} A2 {saturated_refill[bit]}",
+                      f"connect {name} B1 {chosen_n[group]}",
+                      f"connect {name} B2 {instances[refills[bit]][1]['D']}",
+                      f"connect {name} Y {net}",
+                      f"reconnect {refills[bit]} D {net}"]
             used += 1
 
-        # Drive the overflow register with the flag, and drop its tie cell
+        # Drive the overflow register with the flag. Its tie cell is left in
+        # place without a net, as a spare, so that no cell of the base goes.
         tie_net = instances[overflow][1]["D"]
-        ties = [inst for inst, pin in loads.get(tie_net, []) if instances[inst][0].startswith("TIE")]
-        edits.append(f"reconnect {overflow} D {flag}")
-        others = [(inst, pin) for inst, pin in loads.get(tie_net, []) if inst != overflow and inst not in ties]
+        ties = [inst for inst, pin in drivers.get(tie_net, []) if instances[inst][0].startswith("TIE")]
+        edits.append(f"reconnect {overflow} D {flags[0]}")
+        others = [(inst, pin) for inst, pin in loads.get(tie_net, []) if inst != overflow]
         if len(ties) == 1 and not others:
-            edits.append(f"remove {ties[0]}")
+            edits.append(f"disconnect {ties[0]} {drivers[tie_net][0][1]}")
             removed += 1
-        report.append(f"bank {bank}: flag from {byte}, {forward}, {word63} and {results[63]}; "
-                      f"{len(stamp_loads)} loads on the last stamp bit; overflow register {overflow}")
+        report.append(f"bank {bank}: flag from {byte} and {carry}; choice with {hit}; "
+                      f"overflow register {overflow}, its D net {tie_net} with {len(ties)} tie cells "
+                      f"and {len(others)} other loads")
 
-    report += [f"new cells: {added}", f"spare cells used: {used}", f"cells removed: {removed}"]
+    report += [f"new cells: {added}", f"spare cells used: {used}", f"tie cells left without a net: {removed}"]
     with open(options.edits, "w") as handle:
         handle.write("\n".join(edits) + "\n")
     with open(options.report, "w") as handle:

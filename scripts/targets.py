@@ -121,13 +121,13 @@ def stage_report(path, layout_dir, stage):
     newer_than(path, [database])
 
 
-def routed_loop_slack(path, loop, layout_dir, minimum, kind="loop"):
+def routed_loop_slack(path, loop, layout_dir, minimum, kind="loop", stage="7_droute"):
     text = read(path)
     if layout_dir:
-        stage_report(path, layout_dir, "7_droute")
+        stage_report(path, layout_dir, stage)
     value = one(r"^" + re.escape(loop) + " " + kind + r": worst setup slack (-?[\d.]+) ps\s*$", text, path,
                 f"the {loop} {kind}' slack" if kind.endswith("s") else f"the {loop} {kind}'s slack")
-    return f"{float(value):+.1f} ps at 7_droute", float(value) >= minimum
+    return f"{float(value):+.1f} ps at {stage}", float(value) >= minimum
 
 
 def trace_match(path):
@@ -147,11 +147,40 @@ def main():
     parser.add_argument("--workload-log", required=True, help="log of the bench's workload run")
     parser.add_argument("--sources", nargs="*", default=[], help="files the workload log must be newer than")
     parser.add_argument("--layout-input", nargs="*", default=[], help="files the layout's logs and netlist must be newer than")
-    parser.add_argument("--loop-report", required=True, help="log of the loop slack report")
+    parser.add_argument("--loop-report", help="log of the loop slack report (base revision)")
     parser.add_argument("--trace-log", required=True, help="output of the trace match")
-    parser.add_argument("--routed-summary", required=True, help="summary of the detailed route stage")
+    parser.add_argument("--routed-summary", help="summary of the detailed route stage (base revision)")
+    parser.add_argument("--eco-summary", help="summary of the ECO stage: judge the saturating revision, which spends "
+                        "the base's reserves, on its routed ECO database in place of the base's stages")
     parser.add_argument("--layout-dir", default="", help="folder of the stage databases that the reports must be newer than")
     args = parser.parse_args()
+    if bool(args.routed_summary) == bool(args.eco_summary):
+        parser.error("give --routed-summary for the base revision or --eco-summary for the saturating one")
+    if args.routed_summary and not args.loop_report:
+        parser.error("the base revision needs --loop-report")
+
+    if args.eco_summary:
+        # The revision keeps the base's floorplan and tree; its loops are timed
+        # once, on the ECO's routed database, and must only meet the clock.
+        checks = [
+            ("starting utilization", f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE} points", args.floorplan_log,
+             lambda: starting_utilization(args.floorplan_log, args.layout_input)),
+            ("SLVT share of cells", f"at most {SLVT_SHARE:.0f}%", args.netlist,
+             lambda: slvt_share(args.netlist, set(args.macros), args.layout_input)),
+            ("hit latency", f"at most {HIT_LATENCY} cycles", args.workload_log,
+             lambda: hit_latency(args.workload_log, args.sources)),
+            ("forward loop ECO", "at least 0 ps", args.eco_summary,
+             lambda: routed_loop_slack(args.eco_summary, "forward", args.layout_dir, 0.0, "registers", "final")),
+            ("refill registers ECO", "at least 0 ps", args.eco_summary,
+             lambda: routed_loop_slack(args.eco_summary, "refill", args.layout_dir, 0.0, "registers", "final")),
+            ("pending-miss ECO", "at least 0 ps", args.eco_summary,
+             lambda: routed_loop_slack(args.eco_summary, "pending-miss", args.layout_dir, 0.0, "registers", "final")),
+            ("stamp paths ECO", "at least 0 ps", args.eco_summary,
+             lambda: routed_loop_slack(args.eco_summary, "stamp", args.layout_dir, 0.0, "paths", "final")),
+            ("trace match", "PASS", args.trace_log,
+             lambda: trace_match(args.trace_log)),
+        ]
+        return judge(checks)
 
     checks = [
         ("starting utilization", f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE} points", args.floorplan_log,
@@ -173,6 +202,10 @@ def main():
         ("trace match", "PASS", args.trace_log,
          lambda: trace_match(args.trace_log)),
     ]
+    return judge(checks)
+
+
+def judge(checks):
     lines = []
     failed = []
     for name, target, source, check in checks:

@@ -916,6 +916,56 @@ module menton_fsc_tb;
     $display("saturation: seven commands one to four cycles after a byte add that carries, in every bank, done at cycle %0d",
              cycle);
 
+    // A byte add that carries with its wrapped stamp far ahead of the block's time, then a meter with
+    // the largest rate shift and a burst of all ones. The base refills about 2^17 tokens from the
+    // wrapped stamp 0x1000_0000. The revision's stamp of all ones refills (now + 1) >> 15, which is
+    // zero here, so its tokens meet the burst exactly.
+    begin
+      int distances [4] = '{1, 2, 3, 5};
+      bit [15:0] lengths [4] = '{16'd500, 16'd0, 16'hFFFF, 16'd1};
+      bit [63:0] start = 64'hFFFF_FFFF_8000_0000;
+      bit [53:0] add_operand = 54'h9000_0000;
+      for (int b = 0; b < 4; b++)
+        foreach (distances[d]) begin
+          longint t = soon(2);
+          longint add_at = t + 6;
+          longint meter_at = add_at + distances[d];
+          int first_port = (b + d) % 4;
+          int meter_port = (first_port + d) % 4;
+          bit [31:0] now = hit_now(meter_at);
+          bit [53:0] operand;
+          bit [64:0] sum;
+          bit [63:0] saturated, metered;
+          bit overflow, meter_overflow;
+          command_item add, meter;
+          operand = meter_operand(4'd15, 32'hFFFF_FFFF, lengths[b]);
+          sum = {1'b0, start} + {11'd0, add_operand};
+
+          // Check that only the wrapped stamp refills
+          if (!sum[64] || sum[31:0] != 32'h1000_0000 || {1'b0, now} + 33'd1 >= 33'h8000 || ((now - sum[31:0]) >> 15) == 0)
+            board.fail($sformatf("saturation: stimulus: at time %0d the stamp of all ones refills or the wrapped stamp does not",
+                                 now));
+
+          set_word(first_port, lines[b], 4, start, t);
+          add = issue(first_port, OP_BYTE_ADD, lines[b], 4, add_operand, add_at, 1, HIT_LATENCY);
+          meter = issue(meter_port, OP_METER, lines[b], 4, operand, meter_at, 1, HIT_LATENCY);
+          wait_answered("saturation stamp");
+          expect_taken(add, add_at, "saturation stamp");
+          expect_taken(meter, meter_at, "saturation stamp");
+          saturated = byte_add_expected(start, add_operand, overflow);
+          metered = next_word(OP_METER, operand, saturated, now, meter_overflow);
+          expect_result(add, saturated, overflow, $sformatf("byte add before a meter with a burst of all ones in bank %0d", b));
+          expect_result(meter, metered, meter_overflow,
+                        $sformatf("meter with a burst of all ones %0d cycles after a byte add that carries, in bank %0d",
+                                  distances[d], b));
+          if (b == 0 && meter.id >= 0)
+            $display("saturation: meter %0d cycles after the byte add at time %0d gives %016h", distances[d], now,
+                     board.commands[meter.id].data);
+        end
+    end
+    $display("saturation: meters with a burst of all ones after a byte add that carries, in every bank, done at cycle %0d",
+             cycle);
+
     // Four ports on one word, in one cycle and one cycle apart, then mixed opcodes
     for (int b = 0; b < 4; b++)
       for (int spread = 0; spread < 2; spread++) begin

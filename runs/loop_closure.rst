@@ -1,0 +1,237 @@
+Loop closure
+============
+
+Two loops in each bank must close in one cycle of 1,111 ps (plan, "One-cycle
+loops"). The forwarding loop starts and ends at ``fwd_word_q`` in
+``fsc_alu`` and runs through the forward multiplexer, the 64-bit add and the
+result select. The pending-miss loop starts and ends at ``entry_line_q`` and
+``entry_valid_q`` in ``fsc_pmt`` and runs through the match against the
+eight entries, the tag compare and the allocation of a free entry.
+
+The saturating revision lengthens two groups of paths in each ALU. Its flag
+ORs into the result ahead of ``fwd_word_q``, on the forwarding loop, and the
+stamp that T forwards for a byte add must saturate too, which lengthens the
+stamp paths from the execute stage into ``t_refill_q``. Run E01 measured
+that logic at 71 ps into ``fwd_word_q`` and 68 ps into ``t_refill_q``. The
+base keeps that delay plus 30 ps after routing, 101 ps and 98 ps (plan,
+"Saturating revision"), and the records up to R02 compare with a reserve of
+100 ps. Compare the forwarding loop and the stamp paths with these reserves,
+and the pending-miss loop with zero.
+
+Slack by run and stage
+----------------------
+
+Every figure is setup slack at the slow corner by the flow's own timing,
+the worst over the four banks. P01 and P02 time the placement with ideal
+clocks, and a bank's figure varies by about 20 ps between placements (run
+P02). A figure that a later record gives for an earlier run names that
+record. A cell is empty where no record gives a figure.
+
+.. list-table:: Setup slack of the loops and the stamp paths (ps, slow corner)
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Forwarding loop
+     - Pending-miss loop
+     - Stamp or refill paths
+     - Change
+   * - P01
+     - Detailed placement
+     - +60.7
+     - +166.9
+     - +74.5 (P02's record)
+     - First placement, last setup repair without margin
+   * - P02
+     - Detailed placement, before the last setup repair
+     - about +96 to +122
+     -
+     - about +96 to +122
+     - First release's netlist ahead of the repair
+   * - P02
+     - Detailed placement
+     - +56.5
+     -
+     - +80.0
+     - Forward select split into four registers (rejected)
+   * - P02
+     - Detailed placement
+     - +49.6
+     -
+     - +50.2
+     - Both candidate sums, select after the adder (rejected)
+   * - P02
+     - Detailed placement
+     - +79
+     -
+     - +78
+     - Setup repair without threshold swaps or downsizing
+   * - P02
+     - Detailed placement
+     - +150 to +160
+     -
+     - +149 to +180
+     - Setup repair with a margin of 130 ps, taken into the flow
+   * - P02
+     - Detailed placement
+     -
+     - +180.8 (runs table)
+     -
+     - Trial not named in the record
+   * - R01
+     - Global route
+     - +31.6
+     - +116.3
+     -
+     - Clock tree and hold repair spend the 130 ps margin
+   * - R01
+     - Detailed route
+     - +40.1
+     - +136.1
+     -
+     - Routed and extracted, 14,681 hold buffers in all
+   * - R02
+     - Global route
+     -
+     -
+     - +45.8 (R03's record)
+     - Forwarding cone moved to SLVT after each setup repair
+   * - R02
+     - Detailed route
+     - +217.7
+     - +146.8
+     - +63.4 (R03's record)
+     - Forwarding cone moved to SLVT after each setup repair
+   * - R03
+     - Detailed route
+     - +148.1
+     - +144.3
+     - +143.9
+     - Bank regions, 60 um east strip, stamp cone below 120 ps to SLVT,
+       kept stamp net and 124 spares an ALU
+   * - E02 on R02
+     - ECO route
+     -
+     -
+     - -540.3
+     - Early edit list of 1,721 new cells, failed the functional check
+   * - E02 on R02
+     - ECO route
+     - +1.2
+     -
+     - +40.9
+     - Revision without the ``t_refill_q`` edits, 11 bits copied in LVT
+   * - E02 on R03
+     - ECO route, extracted
+     - -100.0
+     -
+     - -652.9
+     - Flag from bit 63 of the result through a NOR3, a buffer and the OR,
+       used spares placed at their connections
+
+Forwarding loop
+---------------
+
+Synthesis has kept 100 ps on the forwarding loop and the refill path since
+runs S01 and E01, the measured 71 ps plus 30 ps. At placement the loop was
+logic, not wire. P01's worst path ran from the select register
+``t_forward_q`` through 80 ps of buffering, the forward multiplexer and the
+64-bit adder into ``fwd_word_q[56]`` of bank 1. Neither RTL variant of P02
+gained slack, and the split select would have made the patch 488 cells for
+four ALUs. The loss came from the last setup repair of detailed placement.
+Without a margin it resized 7,000 to 19,000 cells, mostly threshold swaps
+on paths that already met, and took about 40 ps from both paths. Since P02
+the flow repairs at placement with a setup margin of 130 ps.
+
+R01 spent that margin, because the clock tree and hold repairs keep none of
+their own. Its worst path into ``fwd_word_q`` also lost about 45 ps to the
+skew between the branches of the lookup and execute clock gates (R02's
+record), and the loop was routed at +40.1 ps. R02 moves the loop's fan-in
+cone to SLVT after each stage's setup repair. A single move at placement had
+not held, since the later repairs resized 4,500 of its 5,934 cells back. The
+loop rose to +217.7 ps with 6.1% of the cells in SLVT. R03, with the bank
+regions and the 60 um east strip, routed it at +148.1 ps, which keeps the
+101 ps reserve. Its record gives no cause for the loss of 69.6 ps.
+
+Pending-miss loop
+-----------------
+
+No change has been aimed at the pending-miss loop, and it has kept at least
+116 ps wherever a record gives it. Its lowest figure is R01's +116.3 ps at
+global route. Routed, it has stayed between +136.1 ps (R01) and +146.8 ps
+(R02). The runs table gives +180.8 ps for P02, which the P02 record does not
+contain and does not tie to a trial. No record gives it for E02.
+
+Stamp paths
+-----------
+
+Run E01 found that the patch must also saturate the stamp that T forwards
+to a meter one cycle behind a byte add, and this put the paths into
+``t_refill_q`` on the revision's critical list beside ``fwd_word_q``. P01
+and P02 give the refill path into ``t_refill_q``, and the records from R03
+on give the stamp paths from the execute stage. The two are not the same
+set. R02's worst path, at +17.0 ps routed, runs from ``a_line_q`` into
+``t_refill_q`` (the meter's refill in T) and is not a stamp path.
+
+R02's SLVT move took the forwarding cone only. Its stamp paths had 45.8 ps
+at global route and 63.4 ps routed against 98 ps, which R03's record
+measured afterwards. R03 moves the cells of the stamp paths below 120 ps of
+slack to SLVT with the forwarding cone and times both at every stage, and
+the stamp paths were routed at +143.9 ps.
+
+ECO trials
+----------
+
+Run E02 edited the revision into R02's and R03's routed databases. On R02
+the whole revision added 2,232 cells, left 55 router violations and was not
+timed. Without the ``t_refill_q`` edits, which is not the revision, it
+routed clean with the forwarding loop at +1.2 ps. That path ran from
+``t_forward_q`` through the adder into the cells of a bit copied from the
+revision in LVT, and through two hold buffers kept ahead of the register.
+In the same trial the paths into ``t_refill_q`` had +16.9 ps and the stamp
+paths +40.9 ps, against 63.4 ps in R02, and the record gives no cause. An
+earlier edit list of 1,721 new cells, which failed the functional check at
+4 inputs, routed clean and showed what an early stamp change costs. It
+missed by 540.3 ps on a path from ``fwd_word_q`` through the 64-bit add,
+the flag, the stamp select, the 32-bit subtraction and the refill shift into
+``t_refill_q[16]``.
+
+On R03 the edits were written from the patch into the spares beside each
+ALU. The first trial left 64 router violations at the spares and was not
+timed. The second placed the used spares at their connections and routed
+clean within the cell and move limits, but missed the clock. The flag
+waited for bit 63 of the routed result and then passed a NOR3, a buffer to
+24 loads and an OR before ``fwd_word_q``. That is about 250 ps on a path
+that had 148 ps, and the loop came to -100.0 ps. Through the stamp OR the
+whole forwarding path stood ahead of the stamp's subtraction and the refill
+shift, and the refill registers missed by 652.9 ps. E01's synthesis had
+built the carry in parallel with the sum, which logic added after a routed
+adder cannot do.
+
+E02 draws two changes for the next base. The flag must come from the
+adder's carry out, built beside the sum and kept as a net in the base, with
+the spares in SLVT. The stamp must not wait for the flag ahead of its
+subtraction. A saturated stamp makes the forwarded elapsed time ``now + 1``,
+which can be prepared from the cycle count and chosen after the
+subtraction.
+
+What the records do not give
+----------------------------
+
+- Neither loop is given at the clock tree or at sign-off. Those stages
+  report only the block's worst slack, which the sign-off run gives as
+  +37.5 ps for R01, +26.1 ps for R02 and +52.7 ps for R03.
+- S01 and E01 give no slack of either loop. S01 gives the block's estimate
+  (+17 ps at ``UQ_DEPTH`` 8, +42 ps at 4) with the 100 ps kept, and E01 the
+  added delays and +36 ps for the patched design built without the margin.
+- R03 times the stamp paths at every stage but records only the routed
+  figure. R02, R03 and E02 give no placement or global-route figure of the
+  loops.
+- P02 gives +50.4 ps for a repair with SLVT cells allowed without naming
+  the path, so it is not in the table.
+- The whole revision on R02 and the first trial on R03 were not timed.
+
+Runs R04, a new base that keeps the adder's carry out, the lookup's take of
+the forwarded word and the refill from a stamp of all ones as nets beside
+SLVT spares that include AO22s, and E03, the saturating revision edited
+into R04, follow below.
