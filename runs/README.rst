@@ -120,6 +120,32 @@ unless marked. Records of the runs are beside this file.
      -
      -
      -
+   * - `R04 <r04_revision_base.rst>`_
+     - ab5b284
+     - routed GDS: the base with the revision's kept nets, their cones
+       placed beside their registers (R04b) and timed with the layout's own
+       budgets (R04c)
+     - R04c: 98,252 placed before the tree, 7,284 hold buffers added
+     - R04c: +46.4 on the sign-off's paths
+     - 0
+     - R04c: +7.4 (fast)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - R04c: +151.8 (stamp paths +147.1)
+     - R04c: +157.1
+   * - `E03 <r04_revision_base.rst>`_
+     - ab5b284
+     - the saturating revision by ECO on R04, R04b and R04c
+     - 16 added, 416 spares moved (0.36%), 1,012 nets routed again
+     - R04: -171.6, R04b: -111.8, R04c: +46.4
+     - 0
+     - R04c: +7.5 (fast)
+     -
+     - 0 (router)
+     -
+     - R04c: +108.3 (into ``t_refill_q`` +102.6)
+     - R04c: +157.1
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -235,3 +235,89 @@ Runs R04, a new base that keeps the adder's carry out, the lookup's take of
 the forwarded word and the refill from a stamp of all ones as nets beside
 SLVT spares that include AO22s, and E03, the saturating revision edited
 into R04, follow below.
+
+R04 and E03
+-----------
+
+Figures are from the flow's own timing as before (``5_loop_slack.log`` at
+detailed placement, ``6_loop_slack.log`` at global route, the stage
+summaries after routing), all runs of commit ab5b284 (run R04). In E03 the
+forwarding loop is the worst path into ``fwd_word_q``, and the stamp column
+holds the paths from the execute stage into ``t_refill_q``, which now end at
+the refill choice. On R04 and R04b E03 gives the worst path into
+``t_refill_q`` from any start, which there ran from the cycle count.
+
+.. list-table:: Setup slack of the loops and the revision's paths, R04 and E03 (ps, slow corner)
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Forwarding loop
+     - Pending-miss loop
+     - Stamp or refill paths
+     - Change
+   * - R04
+     - Detailed placement
+     - +269.1
+     - +254.6
+     - +185.9
+     - Kept carry, forward take and refill; SLVT spares with AO22s
+   * - R04
+     - Global route
+     - +239.6
+     - +154.6
+     - +212.8
+     -
+   * - R04
+     - Detailed route
+     - +221.0
+     - +149.9
+     - +204.3
+     -
+   * - E03 on R04
+     - ECO route, extracted
+     - +8.1
+     - +149.8
+     - -171.6
+     - Kept cones untimed, left by their inputs across the tag macro
+   * - R04b
+     - Detailed route
+     - +158.3
+     - +143.7
+     - +187.6
+     - Kept cones moved beside their registers
+   * - E03 on R04b
+     - ECO route, extracted
+     - -49.4
+     - +143.7
+     - -111.8
+     - Carry out finished by three RVT cells of the smallest size (184 ps)
+   * - R04c
+     - Detailed placement
+     - +235.9
+     - +200.6
+     - +158.8
+     - The layout's own budgets on the kept nets, their cones to SLVT
+   * - R04c
+     - Global route
+     - +122.6
+     - +179.8
+     - +174.5
+     -
+   * - R04c
+     - Detailed route
+     - +151.8
+     - +157.1
+     - +147.1
+     -
+   * - E03 on R04c
+     - ECO route, extracted
+     - +108.3
+     - +157.1
+     - +108.6 (every path into ``t_refill_q``: +102.6)
+     - The revision, 16 cells added and 416 spares moved
+
+On R04c the revision spends 43.5 ps of the forwarding loop's 151.8 ps and
+38.5 ps of the stamp paths' 147.1 ps, below E01's 71 ps and 68 ps, because
+the flag now comes from the carry and passes one gate before each register.
+Both revisions therefore close both loops with about 100 ps in hand.

@@ -37,6 +37,9 @@ mkdir -p build/ci
 
 step function verdict build/ci/function.log \
     signoff run signoff/menton_fsc.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
+step revision-rtl make build/eco/rtl/patched
+step function-saturating verdict build/ci/function_saturating.log \
+    signoff run signoff/menton_fsc_eco.toml --only lock,design,bench --out build/ci/function_saturating -j 8
 step flow make ci-flow
 step equivalence make eqcheck EQCHECK_NETLIST=build/layout/4_2_stitch.v EQCHECK_DIR=build/ci/eqcheck
 step early verdict build/ci/early.log \
