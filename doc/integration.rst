@@ -2,17 +2,22 @@ Menton-FSC integration notes
 ============================
 
 Menton-FSC is delivered as a flat hard block in ASAP7, a die of 265.41 x
-166.86 um with 20 register-file macros, synthesized to 85,754 cells in run
-R03.
+166.86 um with 20 register-file macros, synthesized to 86,680 cells for run
+R04c.
 It has one clock, ``clk``, at 900 MHz in function and 100 MHz in scan shift,
 one synchronous reset and two supply nets. Every signal port is registered
 inside the block. The ports, commands and registers are specified in the
 *Menton-FSC interface*, and this guide gives what you need to place, clock,
 power and test the block in the chip. Each figure names the run that made it:
-R03 is the base revision's signed-off layout, and R02 the one before it.
+R04c is the base revision's layout, and E03 the saturating revision made from
+it by an ECO. Figures that only the sign-off measures are still those of R03,
+the signed-off base layout before R04c, because the release sign-off of R04c
+and E03 is not yet given here.
 
-``make handoff`` writes the views into ``handoff/`` beside the layout's final
-database.
+``make handoff`` writes the views of both revisions, with the same file names,
+into ``handoff/`` beside each layout's final database: the base revision's
+(R04c) in ``build/r04c/layout/handoff/`` and the saturating revision's (E03)
+in ``build/eco/layout/handoff/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -34,8 +39,11 @@ database.
        the port delays as numbers (see `Clock and port timing`_)
    * - ``menton_fsc.v``
      - Netlist without taps and fill
-   * - ``menton_fsc.spef``
-     - Parasitics extracted from the final database
+   * - ``menton_fsc_slow.spef``, ``menton_fsc_fast.spef``
+     - Parasitics extracted from the final database in each corner's
+       session. The kit has one set of extraction rules, so both carry the
+       same capacitance on every net; on R04c twelve nets have one node more
+       in the fast file
    * - ``menton_fsc.gds``
      - Layout, with the register-file macros as empty cells
 
@@ -51,10 +59,10 @@ edges and on M5 on the north and south edges. Within a port the bits follow
 no fixed order, so take each pin from the LEF.
 
 The table gives the stretch of the edge that each group may take and where
-its pins lie in run R03's routed layout, in um from the south-west corner of
+its pins lie in run R04c's routed layout, in um from the south-west corner of
 the die.
 
-.. list-table:: Signal pins (run R03)
+.. list-table:: Signal pins (run R04c)
    :header-rows: 1
 
    * - Ports
@@ -71,12 +79,12 @@ the die.
      - west
      - M4
      - y 83.43 to 123.15
-     - y 83.44 to 92.75
+     - y 83.44 to 94.67
    * - ``cmd2_*``
      - west
      - M4
      - y 43.72 to 83.43
-     - y 47.44 to 65.58
+     - y 43.79 to 83.34
    * - ``cmd3_*``
      - west
      - M4
@@ -86,7 +94,7 @@ the die.
      - east
      - M4
      - y 123.15 to 162.86
-     - y 123.18 to 133.26
+     - y 123.18 to 139.50
    * - ``rsp1_*``
      - east
      - M4
@@ -96,7 +104,7 @@ the die.
      - east
      - M4
      - y 43.72 to 83.43
-     - y 43.79 to 83.34
+     - y 57.52 to 83.34
    * - ``rsp3_*``
      - east
      - M4
@@ -106,24 +114,27 @@ the die.
      - north
      - M5
      - x 4.00 to 261.41
-     - x 71.34 to 161.00
+     - x 92.94 to 156.20
    * - ``mem_fill_*`` (264 pins)
      - north
      - M5
      - x 4.00 to 261.41
-     - x 81.52 to 146.41
+     - x 74.03 to 150.06
    * - ``clk``, ``scan_en``, ``rst_n``
      - south
      - M5
      - x 126.71 to 138.71
-     - x 126.73, 129.71 and 134.51
+     - x 126.73, 134.41 and 134.51
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - M5
      - x 4.00 + 16.09 i to 20.09 + 16.09 i
      - see `Scan`_
 
-The supply pins are described in `Power`_.
+The two revisions have the same pins. E03's abstract is the same file as
+R04c's, byte for byte, and the two hand-off netlists declare the same 45
+ports (1,292 bits) in the same order, each matching a pin of the abstract in
+name and direction. The supply pins are described in `Power`_.
 
 
 Clock and port timing
@@ -132,30 +143,34 @@ Clock and port timing
 ``clk`` enters at the south edge and feeds one clock tree inside the block.
 The registers see it well after the pin, and the port budgets count from
 their mean clock arrival, not from the pin. The table gives the tree of run
-R03 after routing, timed with the sign-off's 5% derates, each arrival the
+R04c after routing, timed with the sign-off's 5% derates, each arrival the
 mean of its early and late values.
 
-.. list-table:: Clock arrival after the pin (run R03, routed)
+.. list-table:: Clock arrival after the pin (run R04c, routed)
    :header-rows: 1
 
    * - Sinks
      - Slow corner
      - Fast corner
    * - Registers (32,514), earliest to latest
-     - 301.7 to 340.5 ps
-     - 183.5 to 207.0 ps
+     - 301.3 to 332.6 ps
+     - 182.5 to 207.1 ps
    * - Registers, mean
-     - 314.9 ps
-     - 191.9 ps
+     - 315.4 ps
+     - 194.0 ps
    * - Registers, spread
-     - 38.8 ps
-     - 23.5 ps
+     - 31.3 ps
+     - 24.6 ps
    * - Port registers (1,654), largest offset from the mean
-     - 9.8 ps
-     - 6.3 ps
+     - 13.1 ps
+     - 8.5 ps
    * - Register-file clock pins (40), earliest to latest
-     - 236.0 to 257.9 ps
-     - 145.6 to 156.7 ps
+     - 239.5 to 258.9 ps
+     - 147.5 to 157.0 ps
+
+E03 keeps this tree. Its own report after the ECO gives a mean of 315.6 and
+194.1 ps, a spread of 31.7 and 24.6 ps, and port registers within 14.5 and
+8.5 ps of the mean, at the slow and fast corners.
 
 The external delays of the specification are the time that your side of each
 port may take, counted from the block's mean register clock arrival. The
@@ -163,87 +178,93 @@ block keeps the specification's clock uncertainty (33 ps for setup, 8 ps for
 hold) and its 5% derates within its own part. You therefore clock the
 registers that talk to the block at that mean arrival, so the block's
 ``clk`` pin must get its edge earlier than they do by the tree's insertion
-delay, about 315 ps at the slow corner and 192 ps at the fast one (R03).
-Every picosecond by which your registers' clock departs from the block's mean
-arrival comes off the setup budget of the ports in one direction and off the
-hold budget of the ports in the other. If you clock your registers together with the block's pin instead, an
-input changes about 180 ps (fast corner) before the block's registers take
-it, and only your own path delay holds it.
+delay, about 315 ps at the slow corner and 194 ps at the fast one (R04c and
+E03). Every picosecond by which your registers' clock departs from the
+block's mean arrival comes off the setup budget of the ports in one direction
+and off the hold budget of the ports in the other. If you clock your
+registers together with the block's pin instead, an input changes about 180
+ps (fast corner, R04c and E03) before the block's registers take it, and
+only your own path delay holds it.
 
 The hand-off constraints give every port delay as a number against the clock
 edge at the ``clk`` pin, one file for each mode and corner. Each is the
 budget moved by the clock arrival at the register nearest the mean, as the
-block's sign-off times it with its derates: in run R03 that register's clock
-arrives at 290.73 ps early and 338.94 ps late at the slow corner, and at
-178.09 ps and 205.59 ps at the fast one. A ``-max`` delay moves by the late
-arrival and a ``-min`` delay by the early one, added for an input and taken
-off for an output. The numbers hold only with the block's clock propagated
-through its tree, which the files set.
+block's sign-off times it with its derates. Each file names that register in
+its header. In run R04c its clock arrives at 292.22 ps early and 338.57 ps
+late at the slow corner, and at 180.06 ps and 207.85 ps at the fast one. In
+E03 it arrives at 291.21 ps and 339.87 ps, and at 180.03 ps and 208.06 ps. A
+``-max`` delay moves by the late arrival and a ``-min`` delay by the early
+one, added for an input and taken off for an output. The numbers hold only
+with the block's clock propagated through its tree, which the files set.
 
-.. list-table:: Port budgets and hand-off delays in function (run R03, ps)
+.. list-table:: Port budgets and hand-off delays in function (ps)
    :header-rows: 1
 
    * - Ports
      - External delay
-     - Slow corner, max and min
-     - Fast corner, max and min
-     - Setup slack, slow corner
-     - Hold slack, fast corner
+     - Slow corner, max and min (R04c)
+     - Fast corner, max and min (R04c)
+     - Setup slack, slow corner (R03)
+     - Hold slack, fast corner (R03)
    * - ``cmdN_valid``, ``cmdN_data``
      - 440
-     - 778.94, 290.73
-     - 645.59, 178.09
+     - 778.57, 292.22
+     - 647.85, 180.06
      - 69.53
      - 17.03
    * - ``cmdN_ready``
      - 440
-     - 101.06, -290.73
-     - 234.41, -178.09
+     - 101.43, -292.22
+     - 232.15, -180.06
      - 444.56
      - 58.00
    * - ``rspN_*``
      - 500
-     - 161.06, -290.73
-     - 294.41, -178.09
+     - 161.43, -292.22
+     - 292.15, -180.06
      - 289.76
      - 46.98
    * - ``mem_fill_*`` in, ``mem_req_ready``
      - 600
-     - 938.94, 290.73
-     - 805.59, 178.09
+     - 938.57, 292.22
+     - 807.85, 180.06
      - 52.44
      - 18.51
    * - ``mem_req_*`` out, ``mem_fill_ready``
      - 600
-     - 261.06, -290.73
-     - 394.41, -178.09
+     - 261.43, -292.22
+     - 392.15, -180.06
      - 222.86
      - 52.60
    * - ``rst_n``, ``scan_in``
      - 555.5 (half the period)
-     - 894.44, 290.73
-     - 761.09, 178.09
+     - 894.07, 292.22
+     - 763.35, 180.06
      - 161.62
      - 17.20
    * - ``scan_out``
      - 555.5 (half the period)
-     - 216.56, -290.73
-     - 349.91, -178.09
+     - 216.93, -292.22
+     - 347.65, -180.06
      - 319.55
      - 46.61
 
-The slacks are the worst of each group with the hand-off constraints on run
-R03's routed block and its extracted wires, in the sign-off's timer. Setup
-binds at the slow corner and hold at the fast one, and the other corner has
-more of each. With the block's own sign-off constraints the same timer gives
-every port within 0.32 ps of these, which is the difference between the
-reference registers that it and the router pick. The router's timer gives the
-hand-off constraints' input setup slacks up to 4.1 ps lower. It also reads
+Apart from their headers, E03's files differ from R04c's only in these
+delays, by at most 1.30 ps (the ``-max`` delays at the slow corner), so take
+the numbers from the files of the revision that you place.
+
+The slacks are still run R03's, the worst of each group with R03's hand-off
+constraints on its routed block and its extracted wires, in the sign-off's
+timer. Setup bound at the slow corner and hold at the fast one, and the other
+corner had more of each. With the block's own sign-off constraints the same
+timer gave every port within 0.32 ps of these, which is the difference between
+the reference registers that it and the router pick. The router's timer gave
+the hand-off constraints' input setup slacks up to 4.1 ps lower. It also reads
 the reference of an output delay as the clock of a capturing register (early
 for setup and late for hold, less the clock path that it shares with the
-output register), so on the block's own constraints it gives output slacks
-23.9 to 40.2 ps lower than on the hand-off ones at the slow corner, and 13.8
-to 23.0 ps lower at the fast one. The block meets both readings.
+output register), so on the block's own constraints it gave R03's output
+slacks 23.9 to 40.2 ps lower than on the hand-off ones at the slow corner, and
+13.8 to 23.0 ps lower at the fast one. R03 met both readings.
 
 In scan shift every port has 40% of the 10 ns period, 4,000 ps, and the
 hand-off delays move by the same arrivals.
@@ -253,13 +274,18 @@ Power
 -----
 
 The block's supply pins are its M9 straps, vertical, 1.6 um wide and running
-from y 1.07 to 165.79 um. In run R03 there are 25 VSS straps with their
-centers at x = 3.08 + 10.8 k um (k = 0 to 24) and 24 VDD straps at x = 5.68 +
-10.8 k um (k = 0 to 23), so each VDD strap stands 2.6 um east of a VSS strap,
-with 1.0 um between them. The abstract blocks M9 everywhere else over the
-block, so your grid lands on the straps from the layer above, through V9.
+from y 1.07 to 165.79 um (the easternmost VSS strap to 165.88 um). In run
+R04c there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
+0 to 24) and 24 VDD straps at x = 5.68 + 10.8 k um (k = 0 to 23), so each
+VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E03
+has the same abstract. The abstract's M9 obstruction covers the whole
+outline, the straps included, so your grid lands on the straps from the layer
+above, through V9, and runs no M9 over the block. Check that your router
+takes these pins as reachable under the obstruction.
 
-Below the pins, the block's grid carries the supply down to the rails.
+Below the pins, the block's grid carries the supply down to the rails. In
+R04c each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
+14 under the northernmost VSS strap of M8).
 
 .. list-table:: Block grid
    :header-rows: 1
@@ -299,7 +325,8 @@ your grid loses on the way to the straps adds to it, so join every strap of
 both nets, as often along its length as your grid allows. Run R03's sign-off
 gave 1.86% of the supply on VDD and 1.76% on VSS, both at a tag macro,
 against the specification's 2% for each rail. It was computed at the typical
-corner on the workload's activity, at which the block drew 165.5 mW.
+corner on the workload's activity, at which the block drew 165.5 mW. The
+drop of R04c and E03 comes from their release sign-off, not yet given here.
 
 
 Reset
@@ -308,12 +335,13 @@ Reset
 ``rst_n`` is synchronous and active low, and must be held low for at least
 three cycles of ``clk``. It is timed as a synchronous input, with half the
 period as its external delay, so drive it from a register on ``clk``. Inside,
-it is retimed by two registers in the south strip. Every ``cmdN_ready``,
+it is retimed by two registers, in R04c and E03 the first in the south strip
+and the second 30.5 um above the south edge. Every ``cmdN_ready``,
 ``mem_fill_ready`` and ``mem_req_valid`` goes low from the first of them, one
-edge before the reset reaches the logic, so no port takes a transfer while
-the logic behind it is in reset. ``cmdN_ready`` and ``mem_fill_ready`` rise
-within four cycles after ``rst_n`` is first sampled high, and a command
-offered from that first cycle on is taken when ``cmdN_ready`` rises.
+edge before the reset reaches the logic, so no port takes a transfer while the
+logic behind it is in reset. ``cmdN_ready`` and ``mem_fill_ready`` rise within
+four cycles after ``rst_n`` is first sampled high, and a command offered from
+that first cycle on is taken when ``cmdN_ready`` rises.
 
 A reset drops every command in flight without a response and invalidates
 every line without writing it back. The memory controller must be reset
@@ -331,7 +359,7 @@ chains. The flip-flops are split from west to east into 16 slices of equal
 count, one chain each, and each chain has its two pins in its own sixteenth
 of the south edge, chain 0 at the west end.
 
-.. list-table:: Scan chains (run R03)
+.. list-table:: Scan chains (run R04c)
    :header-rows: 1
 
    * - Chain
@@ -349,51 +377,51 @@ of the south edge, chain 0 at the west end.
    * - 2
      - 2,032
      - 36.20
-     - 52.24
+     - 51.66
    * - 3
      - 2,032
      - 52.33
-     - 66.73
+     - 60.49
    * - 4
      - 2,032
      - 68.36
-     - 82.28
+     - 81.13
    * - 5
      - 2,032
      - 84.49
-     - 100.33
+     - 99.28
    * - 6
      - 2,032
      - 100.62
-     - 116.46
+     - 116.56
    * - 7
      - 2,033
      - 116.65
-     - 128.75
+     - 132.68
    * - 8
      - 2,032
      - 132.78
-     - 148.72
+     - 147.37
    * - 9
      - 2,032
      - 148.81
-     - 161.87
+     - 155.15
    * - 10
      - 2,032
      - 164.94
-     - 169.16
+     - 165.23
    * - 11
      - 2,032
      - 180.97
-     - 181.36
+     - 181.26
    * - 12
      - 2,032
      - 197.10
-     - 198.06
+     - 197.96
    * - 13
      - 2,032
      - 213.23
-     - 214.48
+     - 213.71
    * - 14
      - 2,032
      - 229.26
@@ -413,11 +441,11 @@ every flip-flop, the valid bits included, in an arbitrary state, so you must
 reset the block before it serves commands again.
 
 ``scan_en`` drives the scan enables and the clock gates' test enables through
-a buffer tree of its own, 32,879 pins in run R03. Both modes hold ``scan_en``
+a buffer tree of its own, 32,879 pins in run R04c. Both modes hold ``scan_en``
 constant, so neither times a change of it. With ``scan_en`` set free in the
-shift constraints, its change reaches the last of those pins 930 ps after
-the edge at the ``clk`` pin (R03, slow corner), so a change one shift cycle
-ahead of the edge that must see it keeps more than 9 ns in hand.
+shift constraints, its change reached the last of those pins 930 ps after
+the edge at the ``clk`` pin in run R03 (slow corner), so a change one shift
+cycle ahead of the edge that must see it keeps more than 9 ns in hand.
 
 
 Register-file timing views
@@ -433,8 +461,8 @@ rest on these views:
   and in both timing views, among them the tag stage's paths from the
   macros' 218 ps clock-to-output;
 - the lead of the macros' clock pins over the registers that drive their
-  inputs, on which hold at their inputs relies (R03: 33.0 to 46.5 ps at the
-  fast corner, 54.6 to 81.0 ps at the slow one);
+  inputs, on which hold at their inputs relies (R04c: 35.3 to 47.5 ps at the
+  fast corner, 51.0 to 81.6 ps at the slow one);
 - the macros' power (2 mW for each data macro and 1 mW for each tag macro, by
   the specification) in the power and the static drop.
 
@@ -447,8 +475,9 @@ layouts.
 Revisions
 ---------
 
-The block ships in two revisions with the same ports, pins and hit latency
-(9 cycles for an uncontended hit). They differ only in byte add.
+The block ships in two revisions from one layout, with the same ports, pins
+and hit latency (9 cycles for an uncontended hit). They differ only in byte
+add.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +502,15 @@ status bit 3 that its counter has stopped. The ``ID`` register reads the same
 in both, so software cannot tell them apart, and you must record which one
 each instance is.
 
-The saturating revision is built by an ECO from the base's routed database
-(run R03), which changes ``fsc_alu`` only, with the clock tree, the macros and
-the pins left as they are. It may add at most 300 cells and move at most 1%
-of the instances, and it must be signed off to the same targets as the base.
-Its own figures and hand-off views are not yet given in this guide.
+The saturating revision (run E03) is built by an ECO from the base's routed
+database (run R04c), which changes ``fsc_alu`` only, with the clock tree, the
+macros and the pins left as they are. It may add at most 300 cells and move at
+most 1% of the instances. E03 adds 16 cells, moves 416 of R04c's 116,569
+instances (0.36%), which are the spare cells beside the ALUs that it uses, and
+routes 1,012 nets again. On the layout's own extraction it has 46.4 ps of
+setup slack at the slow corner and 7.5 ps of hold slack at the fast one. Both
+revisions must be signed off to the same targets, and their release sign-off
+is not yet given here.
+
+Both revisions share the abstract, but take every other view of an instance
+from its own revision's folder.

@@ -25,8 +25,8 @@ foreach macro $::env(LAYOUT_MACROS) {
 read_db $layout_dir/final.odb
 
 # Extract the wires in each corner's session and write them for that corner.
-# The kit has one set of extraction rules, so both files hold the same
-# extraction; each is named for its corner as the integrator reads it.
+# The kit has one set of extraction rules, so both files carry the same
+# capacitance; each is named for its corner as the integrator reads it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/menton_fsc_$corner.spef
 read_spef $handoff/menton_fsc_$corner.spef
