@@ -173,7 +173,8 @@ clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
 # then the project's own checks on each. Every step runs even if an earlier
 # one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
-# --record renews runs/signoff.csv from the run, --release applies the release bars
+# --record renews runs/signoff.csv from the run; --release applies the release
+# bars and compares the figures with that record, so it runs on its own
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base signoff-saturating bench-saturating
 bench-saturating:
