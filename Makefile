@@ -275,6 +275,14 @@ $(ECO_DIR)/layout/final.odb: $(ECO_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb 
 	LAYOUT_DIR=$(ECO_DIR)/layout ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_EDITS=$(ECO_EDITS) \
 		$(call layout_run,flow/eco.tcl,$(ECO_DIR)/layout/logs/eco.log)
 
+# Picture of the revision with the cells that the ECO added or used marked
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/layout/reports/eco.cells.png
+
+$(ECO_DIR)/layout/reports/eco.cells.png: $(ECO_DIR)/layout/final.odb flow/eco_picture.tcl
+	LAYOUT_DIR=$(ECO_DIR)/layout QT_QPA_PLATFORM=offscreen $(PICTURE_VIEWER) -no_splash -exit flow/eco_picture.tcl \
+		> $(ECO_DIR)/layout/logs/eco_picture.log 2>&1
+
 # GDS of the revision from its final DEF
 $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/layout/final.def --tech $(GDS_TECH) --lef $(GDS_LEFS) \
