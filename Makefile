@@ -139,8 +139,6 @@ handoff: handoff-base handoff-saturating
 
 handoff-base: $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib
 
-handoff-saturating: $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib
-
 $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/func.sdc constraints/shift.sdc \
 		flow/handoff.tcl $(FLOW_COMMON)
 	mkdir -p $(HANDOFF_LOGS)
@@ -148,15 +146,6 @@ $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/f
 
 $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib: $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib
 	HANDOFF_CORNER=fast $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_fast.log)
-
-$(ECO_DIR)/layout/handoff/menton_fsc_slow.lib: $(ECO_DIR)/layout/final.gds constraints/func.sdc constraints/shift.sdc \
-		flow/handoff.tcl $(FLOW_COMMON)
-	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=slow \
-		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_slow.log)
-
-$(ECO_DIR)/layout/handoff/menton_fsc_fast.lib: $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib
-	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=fast \
-		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_fast.log)
 
 # Picture of the final layout
 $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
@@ -282,6 +271,18 @@ eco-picture: $(ECO_DIR)/layout/reports/eco.cells.png
 $(ECO_DIR)/layout/reports/eco.cells.png: $(ECO_DIR)/layout/final.odb flow/eco_picture.tcl
 	LAYOUT_DIR=$(ECO_DIR)/layout QT_QPA_PLATFORM=offscreen $(PICTURE_VIEWER) -no_splash -exit flow/eco_picture.tcl \
 		> $(ECO_DIR)/layout/logs/eco_picture.log 2>&1
+
+# Hand-off views of the revision, one session a corner
+handoff-saturating: $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib
+
+$(ECO_DIR)/layout/handoff/menton_fsc_slow.lib: $(ECO_DIR)/layout/final.gds constraints/func.sdc constraints/shift.sdc \
+		flow/handoff.tcl $(FLOW_COMMON)
+	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=slow \
+		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_slow.log)
+
+$(ECO_DIR)/layout/handoff/menton_fsc_fast.lib: $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib
+	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=fast \
+		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_fast.log)
 
 # GDS of the revision from its final DEF
 $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/merge_gds.py
