@@ -146,6 +146,19 @@ unless marked. Records of the runs are beside this file.
      -
      - R04c: +108.3 (into ``t_refill_q`` +102.6)
      - R04c: +157.1
+   * - `RL1 <rl1_release.rst>`_
+     - 84fb7bc
+     - release run: ``make signoff`` from a clean clone, both revisions
+       rebuilt to GDS and signed off, and the own checks on each
+     - 86,660 synthesized; the revision adds 16
+     - base +47.4 (sign-off)
+     - 0
+     - base +7.1 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +151.8, revision +108.3
+     - +157.1
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

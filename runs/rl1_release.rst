@@ -1,0 +1,121 @@
+RL1: release run of both revisions
+==================================
+
+RL1 is ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit 84fb7bc with no ``build/``. It synthesizes the base, lays it
+out to GDS, runs both benches, makes the saturating revision by ECO on the
+rebuilt base's routed database, runs the sign-off command on each revision
+in turn, and then the project's own checks on each. Synthesis and layout ran
+on 6 threads as set in ``tools/``.
+
+An earlier clean run of commit ab5b284 had rebuilt both revisions in 27
+minutes and passed every own check, but the sign-off command refused
+``--release`` beside ``--record`` ("CI and releases compare figures with the
+record; write it in a run of your own"). RL1 therefore records, and the
+release bars are a run of their own (below).
+
+Rebuild
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time from start
+     - Result
+   * - Base: bench, synthesis, layout to GDS
+     - 0 to 18 min
+     - 86,660 cells synthesized; routed with 0 router violations; flow's
+       setup WNS +10.0 ps on the kept nets' budgets, hold +7.4 ps (fast)
+   * - Saturating revision: bench, ECO to GDS
+     - 18 to 25 min
+     - 16 cells added, 416 spares moved (0.36%), 1,012 nets routed again,
+       0 router violations, setup +46.4 ps, hold +7.5 ps (fast)
+   * - Base: sign-off
+     - 25 to 102 min
+     - SIGNOFF PASS
+   * - Saturating revision: sign-off
+     - from 102 min
+     - in progress
+
+The rebuilt base's ``final.def`` and ``final.v`` and the revision's are
+identical to those of runs R04c and E03 in the working build, so those
+runs' stage figures hold for RL1.
+
+Base revision's sign-off
+------------------------
+
+The command's verdict and figures, as it printed them::
+
+    figures: bench_bank_mcmd_per_s=898.7 bench_hit_latency_cycles=9 bench_cycles=9233
+      synth_cells=86660 die_area_um2=44286 core_area_um2=43357 cell_area_um2=20027
+      wire_length_um=1.2493e+06 power_mw=165.41 period_ns=1.111 setup_slack_ns=0.047366
+      hold_slack_ns=0.007104 timed_endpoints=1.3538e+05 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS menton_fsc: 27 passed; not applicable: lock, frozen, antenna,
+      rebuilt, levels, faults, record
+
+.. list-table:: Base revision, R03 and RL1
+   :header-rows: 1
+
+   * - Figure
+     - R03
+     - RL1
+   * - Setup slack, slow corner (ps)
+     - +52.7
+     - +47.4
+   * - Hold slack, fast corner (ps)
+     - +6.5
+     - +7.1
+   * - Static drop, VDD and VSS
+     - 1.86%, 1.76%
+     - 1.86%, 1.77%
+   * - Power on the workload (mW)
+     - 165.5
+     - 165.4
+   * - Wire (m)
+     - 1.220
+     - 1.249
+   * - Clock skew at the registers, sign-off (ps)
+     -
+     - 31.8
+   * - Mutants caught, all and control
+     - 90%, 85%
+     - 90%, 85%
+   * - Run time
+     - 69 min (8 jobs)
+     - 77 min (12 jobs)
+
+The mutation run's six survivors are those of R03 (0, 10, 20, 90, 95 and
+100), listed with their reasons in the bench guide.
+
+Own checks
+----------
+
+The own checks ran in the earlier clean run of commit ab5b284, whose design
+is the same; in RL1 they follow the two sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base revision
+     - Saturating revision
+   * - Scan flush, 16 chains of 2,032 to 2,033 flip-flops
+     - PASS
+     - PASS (routed netlist)
+   * - Four-state reset of the synthesized netlist
+     - PASS
+     - PASS
+   * - Targets that the sign-off does not measure
+     - 9 of 9
+     - 8 of 8
+   * - Equivalence of the routed ECO netlist with the patched RTL
+     -
+     - EQUIVALENT, 55 s
+
+Not run
+-------
+
+- ``signoff run --release`` on either revision. It compares the figures with
+  ``runs/signoff.csv``, which RL1 writes, so it can only follow RL1's
+  record, and two more whole runs did not fit this session.
