@@ -10,9 +10,9 @@ inside the block. The ports, commands and registers are specified in the
 *Menton-FSC interface*, and this guide gives what you need to place, clock,
 power and test the block in the chip. Each figure names the run that made it:
 R04c is the base revision's layout, and E03 the saturating revision made from
-it by an ECO. Figures that only the sign-off measures are still those of R03,
-the signed-off base layout before R04c, because the release sign-off of R04c
-and E03 is not yet given here.
+it by an ECO. The release run RL1 rebuilt both and signed them off; the
+port slacks in the hand-off constraints' own timing are still those of R03,
+the signed-off base layout before R04c, where the notes say so.
 
 ``make handoff`` writes the views of both revisions, with the same file names,
 into ``handoff/`` beside each layout's final database: the base revision's
@@ -322,11 +322,12 @@ R04c each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
 The block's share of the static drop is its drop from the M9 straps to the
 cells, with every strap held at the supply along its whole length. Whatever
 your grid loses on the way to the straps adds to it, so join every strap of
-both nets, as often along its length as your grid allows. Run R03's sign-off
-gave 1.86% of the supply on VDD and 1.76% on VSS, both at a tag macro,
-against the specification's 2% for each rail. It was computed at the typical
-corner on the workload's activity, at which the block drew 165.5 mW. The
-drop of R04c and E03 comes from their release sign-off, not yet given here.
+both nets, as often along its length as your grid allows. The release
+run's sign-off of the base revision (RL1, the layout of R04c) gave 1.86% of
+the supply on VDD and 1.77% on VSS, both at a tag macro, against the
+specification's 2% for each rail. It was computed at the typical corner on
+the workload's activity, at which the block drew 165.4 mW. The saturating
+revision's sign-off in the same run gave 1.86% and 1.77% at 165.5 mW.
 
 
 Reset
@@ -509,8 +510,9 @@ most 1% of the instances. E03 adds 16 cells, moves 416 of R04c's 116,569
 instances (0.36%), which are the spare cells beside the ALUs that it uses, and
 routes 1,012 nets again. On the layout's own extraction it has 46.4 ps of
 setup slack at the slow corner and 7.5 ps of hold slack at the fast one. Both
-revisions must be signed off to the same targets, and their release sign-off
-is not yet given here.
+revisions are signed off to the same targets in the release run RL1: the
+sign-off gave the base +47.4 ps of setup and +7.1 ps of hold, and the
+saturating revision +48.5 ps and +7.1 ps.
 
 Both revisions share the abstract, but take every other view of an instance
 from its own revision's folder.

@@ -151,9 +151,9 @@ unless marked. Records of the runs are beside this file.
      - release run: ``make signoff`` from a clean clone, both revisions
        rebuilt to GDS and signed off, and the own checks on each
      - 86,660 synthesized; the revision adds 16
-     - base +47.4 (sign-off)
+     - base +47.4, revision +48.5 (sign-off)
      - 0
-     - base +7.1 (fast, sign-off)
+     - +7.1 both (fast, sign-off)
      - 0
      - 0 (router)
      - 43,357 (core)

@@ -131,6 +131,11 @@ changes explain; R04c's are the nearest yet to the plan's 30 ps.
      - 416
      - 416
      -
+   * - Cells resized or swapped
+     - 0
+     - 0
+     - 0
+     -
    * - Cells moved
      - 416 (0.36%)
      - 414 (0.35%)

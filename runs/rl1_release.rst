@@ -35,8 +35,11 @@ Rebuild
      - 25 to 102 min
      - SIGNOFF PASS
    * - Saturating revision: sign-off
-     - from 102 min
-     - in progress
+     - 102 to 209 min
+     - SIGNOFF PASS
+   * - Own checks on both
+     - 209 to 211 min
+     - all pass; ``make signoff`` exit 0 after 211 min
 
 The rebuilt base's ``final.def`` and ``final.v`` and the revision's are
 identical to those of runs R04c and E03 in the working build, so those
@@ -88,11 +91,33 @@ The command's verdict and figures, as it printed them::
 The mutation run's six survivors are those of R03 (0, 10, 20, 90, 95 and
 100), listed with their reasons in the bench guide.
 
+Saturating revision's sign-off
+------------------------------
+
+::
+
+    figures: bench_bank_mcmd_per_s=898.7 bench_hit_latency_cycles=9 bench_cycles=9233
+      synth_cells=86558 die_area_um2=44286 core_area_um2=43357 cell_area_um2=20029
+      wire_length_um=1.2521e+06 power_mw=165.54 period_ns=1.111 setup_slack_ns=0.048455
+      hold_slack_ns=0.007115 timed_endpoints=1.3539e+05 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS menton_fsc_eco: 28 passed; not applicable: lock, antenna,
+      rebuilt, levels, faults, record
+
+Its frozen check found no change to ports, clock tree, placement (the used
+spares excepted), pins, pin order or outline, and its goals held: 16 cells
+added (at most 300) and 416 moved (at most 1,161). The command counts 4
+cells removed and 2,376 nets routed again, against the ECO stage's 0 and
+1,012: it counts the four tie cells, whose nets went, and every net whose
+wires the router touched. Static drop 1.86% on VDD and 1.77% on VSS, 31.8
+ps of clock skew, mutants 90% and 85%. Its synthesized netlist, the patched
+RTL built with the base's choices, has 86,558 cells; it is the netlist that
+the command proved the routed ECO netlist equal to.
+
 Own checks
 ----------
 
-The own checks ran in the earlier clean run of commit ab5b284, whose design
-is the same; in RL1 they follow the two sign-off runs.
+In RL1 the own checks followed the two sign-off runs, and gave the same
+results as the earlier clean run of commit ab5b284.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +136,11 @@ is the same; in RL1 they follow the two sign-off runs.
      - 8 of 8
    * - Equivalence of the routed ECO netlist with the patched RTL
      -
-     - EQUIVALENT, 55 s
+     - EQUIVALENT
 
 Not run
 -------
 
 - ``signoff run --release`` on either revision. It compares the figures with
-  ``runs/signoff.csv``, which RL1 writes, so it can only follow RL1's
-  record, and two more whole runs did not fit this session.
+  ``runs/signoff.csv``, which RL1 wrote (committed with this record), so it
+  can only follow RL1, and each is another whole run of about 80 minutes.
