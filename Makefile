@@ -156,6 +156,13 @@ $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
 clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
 	LAYOUT_STAGE=5_2_cts $(call layout_run,tests/cases/clock_report_bad.tcl,$(LAYOUT_LOGS)/test_clock_report_bad.log)
 
+# Registers' clock arrival by clock-gate branch on a routed stage, a report
+# of where the spread lies: make clock-branches BRANCH_STAGE=7_droute
+BRANCH_STAGE ?= 7_droute
+.PHONY: clock-branches
+clock-branches:
+	LAYOUT_STAGE=$(BRANCH_STAGE) $(call layout_run,scripts/clock_branches.tcl,$(LAYOUT_LOGS)/clock_branches_$(BRANCH_STAGE).log)
+
 # Whole sign-off of both revisions from the sources: the bench of each, the
 # base's layout to GDS with its placement reports, the saturating revision by
 # ECO on that routed database, the sign-off command on each, one at a time,

@@ -113,6 +113,22 @@ Synthesis gave 86,680 cells (R03: 85,754) at a starting utilization of
 52.14%. The clock figures move between placements by more than the flow's
 changes explain; R04c's are the nearest yet to the plan's 30 ps.
 
+Where R04c's spread lies
+  ``make clock-branches`` (``scripts/clock_branches.tcl``, written after the
+  release run RL1) reads R04c's routed stage with its extracted wires at the
+  slow corner and sorts the 32,514 registers into the 366 branches below
+  their nearest clock gate (365 gates and the ungated tree). The registers
+  spread 31.3 ps, of which the 1st to the 99th percentile take 23.4 ps; the
+  branches' mean arrivals spread 23.3 ps (bank 3's T-stage gate earliest at
+  306.7 ps, bank 3's execute gate latest at 329.9 ps). The extremes lie
+  inside branches whose registers span most of the die's height: an
+  update-queue slot's 70 registers cover up to 146 um in y, a response
+  entry's 76 up to 127 um, and such a branch spreads 16 to 20 ps within
+  itself. The earliest register (301.3 ps) and the latest gated one (332.5
+  ps) are both in update-queue slot branches. A tree built per cluster of a
+  slot's registers, or a slot's registers held together in placement, would
+  act on these; neither has been tried.
+
 .. list-table:: The revision by ECO (E03), slow corner unless marked
    :header-rows: 1
 
