@@ -160,5 +160,18 @@ unless marked. Records of the runs are beside this file.
      - base +151.8, revision +108.3
      - +157.1
 
+   * - `RL1, release bars <rl1_release.rst>`_
+     - 728bca7
+     - ``signoff run --release`` on RL1's builds, each revision in turn
+     - as RL1
+     - base +47.4, revision +48.5 (sign-off)
+     - 0
+     - +7.1 both (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +151.8, revision +108.3 (RL1's builds)
+     - +157.1 (RL1's builds)
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

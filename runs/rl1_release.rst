@@ -138,9 +138,53 @@ results as the earlier clean run of commit ab5b284.
      -
      - EQUIVALENT
 
-Not run
--------
+Release bars
+------------
 
-- ``signoff run --release`` on either revision. It compares the figures with
-  ``runs/signoff.csv``, which RL1 wrote (committed with this record), so it
-  can only follow RL1, and each is another whole run of about 80 minutes.
+The sign-off command's release bars ran after RL1, one revision at a time,
+in the same clone, moved on to commit 728bca7 (RL1's record) and with RL1's
+builds left in place:
+
+.. code-block:: text
+
+   signoff run signoff/menton_fsc.toml -D layout=build/layout \
+       -D synthesis=build/synth -j 12 --release --out build/signoff_release/menton_fsc
+   signoff run signoff/menton_fsc_eco.toml -D layout=build/layout \
+       -D eco=build/eco -j 12 --release --out build/signoff_release/menton_fsc_eco
+
+The commits from 84fb7bc to 728bca7 change no input of the builds: they add
+the ECO picture's script and rule, move the revision's hand-off rules in the
+Makefile, write RL1's record and ``runs/signoff.csv``, and take the
+revision's row out of ``signoff/pending``. The builds are RL1's, byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict, as printed
+     - Run time
+   * - Base
+     - ``SIGNOFF PASS menton_fsc: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+     - 77 min
+   * - Saturating
+     - ``SIGNOFF PASS menton_fsc_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+     - 91 min
+
+Both printed the same figures line as RL1, to the last digit, and their
+``record`` checks passed (17 of 17 figures within the record's bounds). The
+``lock`` check passed on both. In RL1 it had been not applicable, because the
+clean clone lay outside the folder that holds the locked limits, so that RL1
+compared nothing with them; for the release bars the clone had them beside
+it. The checks that stayed not applicable, with the command's reasons:
+
+- ``frozen`` (base): the configuration freezes nothing;
+- ``antenna``: the kit has no antenna rules;
+- ``rebuilt``: no committed view is listed to compare with a rebuilt one;
+- ``levels``: no macro is a hardened block with a GDS and no netlist;
+- ``faults``: the configurations list no fault of the project's own.
+
+As in every run, the DRC deck ran on 92 of the die's 459 windows of 10 um,
+drawn by the command.
