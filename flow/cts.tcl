@@ -45,6 +45,91 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $sram_clock_pins] SRAM clock pins off clk"
 
+# Split each clock gate whose registers spread over more than CTS_GATE_SPAN
+# um (0: none). The registers of an update-queue slot or a response entry lie
+# along their column or strip, up to 146 um tall, and the branch below one
+# gate then spreads 16 to 20 ps by itself. Each part takes a copy of the gate,
+# driven by the same clock, enable and test enable, beside its registers, so
+# that the tree builder balances compact branches. A copy's name is the
+# gate's with _part and the part's number.
+proc split_wide_gates {span} {
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [to_um $x] [to_um $y]]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [expr {max($width, $height)}]
+    if {$extent <= $span} {
+      continue
+    }
+
+    # Cut the registers into equal parts along the longer side
+    set parts [expr {int(ceil($extent / double($span)))}]
+    set index [expr {$height > $width ? 2 : 1}]
+    set ordered [lsort -real -index $index $sinks]
+    set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    for {set part 1} {$part < $parts} {incr part} {
+      set members [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {[llength $members] == 0} {
+        continue
+      }
+      set name [$gate getName]_part$part
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block $name]
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $copy setLocation [to_dbu [expr {$sum_x / [llength $members]}]] [to_dbu [expr {$sum_y / [llength $members]}]]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+
+    # Move the gate itself to the middle of the registers it keeps
+    set kept [lrange $ordered 0 [expr {$size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $kept {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    $gate setLocation [to_dbu [expr {$sum_x / [llength $kept]}]] [to_dbu [expr {$sum_y / [llength $kept]}]]
+    incr split
+  }
+  puts "split $split clock gates wider than $span um, adding $added copies"
+  return $added
+}
+if {$::env(CTS_GATE_SPAN) > 0 && [split_wide_gates $::env(CTS_GATE_SPAN)] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Build the register tree in LVT buffers
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -no_inverters
