@@ -88,9 +88,6 @@ export CTS_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW      ?= 20
 export CTS_MAX_SLEW      ?= 50
 export CTS_MAX_SINK_SLEW ?= 40
-# Clock gates whose registers spread wider than this (um) are split before
-# the tree; 0 splits none (release 1.0)
-export CTS_GATE_SPAN     ?= 0
 export SRAM_CLOCK_LEAD   ?= 40
 export SRAM_CLOCK_TOLERANCE ?= 5
 export SRAM_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -173,5 +173,19 @@ unless marked. Records of the runs are beside this file.
      - base +151.8, revision +108.3 (RL1's builds)
      - +157.1 (RL1's builds)
 
+   * - `C01 <c01_gate_split_trial.rst>`_
+     - ecb4085
+     - detailed route from R04c's placement with wide clock gates split
+       (rejected: routed clock spread 43.9 ps against R04c's 31.3)
+     - 521 clock gates and 2,326 tree buffers more than R04c
+     - +17.7 (flow)
+     - 0
+     - +6.7 (fast, flow)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - +168.7
+     - +182.4
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -125,9 +125,9 @@ Where R04c's spread lies
   update-queue slot's 70 registers cover up to 146 um in y, a response
   entry's 76 up to 127 um, and such a branch spreads 16 to 20 ps within
   itself. The earliest register (301.3 ps) and the latest gated one (332.5
-  ps) are both in update-queue slot branches. A tree built per cluster of a
-  slot's registers, or a slot's registers held together in placement, would
-  act on these; neither has been tried.
+  ps) are both in update-queue slot branches. Trial C01 split such gates
+  before the tree and made the routed spread worse (43.9 ps); it also found
+  that R04c's ungated tree alone spreads 29.8 ps.
 
 .. list-table:: The revision by ECO (E03), slow corner unless marked
    :header-rows: 1
