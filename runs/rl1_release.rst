@@ -187,9 +187,25 @@ it. The checks that stayed not applicable, with the command's reasons:
 - ``faults``: the configurations list no fault of the project's own.
 
 As in every run, the DRC deck ran on 92 of the die's 459 windows of 10 um,
-drawn by the command. A second draw on each revision's GDS (``signoff run
-... --only drc --seed 1``, with an ``--out`` of its own) passed on another
-92 windows each (base: 90,435 markers in the 15 rules that stock blocks
-break too; revision: 90,665). The two draws may share windows, so between
-92 and 184 of the 459 have been checked on each revision, and the rest have
-not.
+drawn by the command. Three more draws on each revision's GDS (``signoff
+run ... --only drc --seed N`` for N of 1, 2 and 3, each with an ``--out`` of
+its own) passed on 92 windows each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Base: verdict, markers in the 15 rules that stock blocks break too
+     - Revision: verdict, markers
+   * - ``--seed 1``
+     - PASS, 90,435
+     - PASS, 90,665
+   * - ``--seed 2``
+     - PASS, 87,014
+     - PASS, 86,434
+   * - ``--seed 3``
+     - PASS, 91,513
+     - PASS, 91,700
+
+The draws may share windows, so between 92 and 368 of the 459 have been
+checked on each revision, and the rest have not.
