@@ -140,12 +140,28 @@ handoff: handoff-base handoff-saturating
 handoff-base: $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib
 
 $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib: $(LAYOUT_DIR)/final.gds constraints/func.sdc constraints/shift.sdc \
-		flow/handoff.tcl $(FLOW_COMMON)
+		flow/handoff.tcl scripts/check_abstract.py $(FLOW_COMMON)
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_CORNER=slow $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_slow.log)
+	$(PYTHON_EXE) scripts/check_abstract.py $(LAYOUT_DIR)/handoff/menton_fsc.lef > $(HANDOFF_LOGS)/10_check_abstract.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/10_check_abstract.log; rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/handoff/menton_fsc_fast.lib: $(LAYOUT_DIR)/handoff/menton_fsc_slow.lib
 	HANDOFF_CORNER=fast $(call layout_run,flow/handoff.tcl,$(HANDOFF_LOGS)/10_handoff_fast.log)
+
+# Pins of a hand-off abstract clear of its obstructions, and the check on an
+# abstract whose supply strap lies under one, where it must fail
+ABSTRACT_LEF ?= $(LAYOUT_DIR)/handoff/menton_fsc.lef
+.PHONY: check-abstract check-abstract-test
+check-abstract:
+	$(PYTHON_EXE) scripts/check_abstract.py $(ABSTRACT_LEF)
+
+check-abstract-test:
+	@if $(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_blocked.lef; then \
+		echo "check abstract: passed an abstract with a blocked strap"; exit 1; \
+	else \
+		echo "check abstract: fails on tests/cases/abstract_blocked.lef, as it must"; \
+	fi
 
 # Picture of the final layout
 $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
@@ -283,9 +299,12 @@ $(ECO_DIR)/layout/reports/eco.cells.png: $(ECO_DIR)/layout/final.odb flow/eco_pi
 handoff-saturating: $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib
 
 $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib: $(ECO_DIR)/layout/final.gds constraints/func.sdc constraints/shift.sdc \
-		flow/handoff.tcl $(FLOW_COMMON)
+		flow/handoff.tcl scripts/check_abstract.py $(FLOW_COMMON)
 	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=slow \
 		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_slow.log)
+	$(PYTHON_EXE) scripts/check_abstract.py $(ECO_DIR)/layout/handoff/menton_fsc.lef \
+		> $(ECO_DIR)/layout/logs/10_check_abstract.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/layout/logs/10_check_abstract.log; rm -f $@; exit 1; }
 
 $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib: $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib
 	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=fast \

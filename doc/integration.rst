@@ -25,8 +25,9 @@ in ``build/eco/layout/handoff/``.
    * - File
      - Contents
    * - ``menton_fsc.lef``
-     - Abstract: the outline, the pins, and M1 to M9 blocked over the whole
-       block
+     - Abstract: the outline, the pins, and obstructions on M1 to M9 over
+       the whole block, cut back to 0.072 um around each signal pin and as
+       described in `Power`_ around the supply pins
    * - ``menton_fsc_slow.lib``, ``menton_fsc_fast.lib``
      - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
        corner (FF), functional mode with ``scan_en`` at 0, without derate,
@@ -278,10 +279,15 @@ from y 1.07 to 165.79 um (the easternmost VSS strap to 165.88 um). In run
 R04c there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
 0 to 24) and 24 VDD straps at x = 5.68 + 10.8 k um (k = 0 to 23), so each
 VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E03
-has the same abstract. The abstract's M9 obstruction covers the whole
-outline, the straps included, so your grid lands on the straps from the layer
-above, through V9, and runs no M9 over the block. Check that your router
-takes these pins as reachable under the obstruction.
+has the same abstract.
+
+Your grid joins the straps from the Pad layer through V9. Run Pad straps of
+both nets across the block, and place V9 cuts wherever a Pad strap crosses an
+M9 strap of its net. The abstract leaves M9 open over every strap and within
+1.0 um of it, which is the kit's spacing for a wire as wide and long as the
+strap, so the gap within each pair is open too. The rest of M9 over the block
+is obstructed, and your grid runs no M9 there. V9 and Pad carry no
+obstruction.
 
 Below the pins, the block's grid carries the supply down to the rails. In
 R04c each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x

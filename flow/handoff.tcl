@@ -183,9 +183,118 @@ foreach mode {func shift} {
     $target [get_full_name $reference] $early $late $mean]
 }
 
+# Return the boxes of an area that no cut covers, in strips from west to east
+proc uncovered_boxes {area cuts} {
+  lassign $area left bottom right top
+  set edges [list $left $right]
+  foreach cut $cuts {
+    lappend edges [lindex $cut 0] [lindex $cut 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set boxes {}
+  set open [dict create]
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    set spans {}
+    foreach cut $cuts {
+      lassign $cut cut_left cut_bottom cut_right cut_top
+      if {$cut_left <= $x0 && $cut_right >= $x1} {
+        lappend spans [list $cut_bottom $cut_top]
+      }
+    }
+    set free {}
+    set y $bottom
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        lappend free [list $y $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $top} {
+      lappend free [list $y $top]
+    }
+
+    # Close the strips that end here and open the new ones
+    dict for {span start} $open {
+      if {$span ni $free} {
+        lassign $span y0 y1
+        lappend boxes [list $start $y0 $x0 $y1]
+        dict unset open $span
+      }
+    }
+    foreach span $free {
+      if {![dict exists $open $span]} {
+        dict set open $span $x0
+      }
+    }
+  }
+  dict for {span start} $open {
+    lassign $span y0 y1
+    lappend boxes [list $start $y0 $right $y1]
+  }
+  return $boxes
+}
+
 # Write the abstract, the netlist and the GDS once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/menton_fsc.lef
+  set abstract $handoff/menton_fsc.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # Cut each pin out of the obstruction on its layer. The router takes the
+  # obstruction as one wide shape, so each cut clears the pin by the kit's
+  # spacing between a wide shape and a run of the pin's length, and by at
+  # least one track pitch. That is 0.072 um on M4 and M5, and 1.0 um around
+  # the M9 straps.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set wide [expr {max([$die dx], [$die dy])}]
+  set cuts [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set length [expr {max([$box getDX], [$box getDY])}]
+        set clearance [expr {max([$layer getSpacing $wide $length], [$layer getPitch])}]
+        dict lappend cuts [$layer getName] [list \
+          [expr {max([$box xMin] - $clearance, [$die xMin])}] [expr {max([$box yMin] - $clearance, [$die yMin])}] \
+          [expr {min([$box xMax] + $clearance, [$die xMax])}] [expr {min([$box yMax] + $clearance, [$die yMax])}]]
+      }
+    }
+  }
+
+  # write_abstract_lef blocks each used layer over the whole die, pins included, so its OBS section is written again here
+  set channel [open $abstract]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set start [lsearch -exact $lines "  OBS"]
+  set end [lsearch -exact -start $start $lines "  END"]
+  if {$start < 0 || $end < 0} {
+    error "handoff: no OBS section in $abstract"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set section [list "  OBS"]
+  foreach line [lrange $lines $start+1 $end-1] {
+    if {[regexp {^\s*RECT } $line]} {
+      continue
+    }
+    if {![regexp {^\s*LAYER (\S+) ;$} $line -> name]} {
+      error "handoff: unexpected line in the OBS section of $abstract: $line"
+    }
+    lappend section "    LAYER $name ;"
+    set boxes [uncovered_boxes $area [expr {[dict exists $cuts $name] ? [dict get $cuts $name] : {}}]]
+    foreach box $boxes {
+      lappend section "     RECT  [join [lmap value $box {expr {double($value) / $units}}]] ;"
+    }
+    if {[dict exists $cuts $name]} {
+      puts "abstract: $name obstruction in [llength $boxes] boxes around [llength [dict get $cuts $name]] pin shapes"
+    }
+  }
+  lappend section "  END"
+  set channel [open $abstract w]
+  puts -nonewline $channel [join [concat [lrange $lines 0 $start-1] $section [lrange $lines $end+1 end]] "\n"]
+  close $channel
+
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
       odb::dbInst_destroy $inst
