@@ -172,6 +172,13 @@ $(LAYOUT_REPORTS)/final.layout.png: $(LAYOUT_DIR)/final.def flow/pictures.tcl
 clock-report-test: $(LAYOUT_DIR)/5_2_cts.odb
 	LAYOUT_STAGE=5_2_cts $(call layout_run,tests/cases/clock_report_bad.tcl,$(LAYOUT_LOGS)/test_clock_report_bad.log)
 
+# Cells, area and workload power that the base spends on the saturating
+# revision's kept cones, spares and ties, from a sign-off run of the base
+PROVISION_RUN ?= RL1
+.PHONY: provision-cost
+provision-cost:
+	python3 scripts/provision_cost.py --run $(PROVISION_RUN) --layout $(LAYOUT_DIR) --signoff build/signoff/menton_fsc
+
 # Registers' clock arrival by clock-gate branch on a routed stage, a report
 # of where the spread lies: make clock-branches BRANCH_STAGE=7_droute
 BRANCH_STAGE ?= 7_droute

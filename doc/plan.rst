@@ -530,15 +530,31 @@ Reset
 
 The block has one clock domain, so a reset always resets all of it. Its
 visible effects are given in the interface ("Reset"). ``rst_n`` is retimed by
-two registers in the south strip, ``reset_sync_q[0]`` and
-``reset_sync_q[1]``. The second drives the synchronous reset of the logic
-through a buffer tree. The first clears the registers of all
-``cmdN_ready``, ``mem_fill_ready`` and ``mem_req_valid`` one edge before the
-reset reaches the logic, and keeps them low while it holds 0. No port
+two registers, ``reset_sync_q[0]`` and ``reset_sync_q[1]``. The second
+drives the synchronous reset of the logic through a buffer tree. The
+registers of all ``cmdN_ready``, ``mem_fill_ready`` and ``mem_req_valid``
+sample ``rst_n`` itself, so they fall at the same edge as the first retiming
+register, one edge before the reset reaches the logic, which then holds them
+low. The first retiming register also stops the response merge. No port
 therefore takes a transfer while the logic behind it is in reset. After
 ``rst_n`` is first sampled high, the ready outputs rise within the four cycles
 that the interface allows, and the first transfer falls on an edge where the
 logic is out of reset.
+
+In run RL1's layout, ``reset_sync_q[0]`` is placed in the south strip at
+x = 205.7 um, y = 1.4 um, and ``reset_sync_q[1]`` at x = 137.4 um,
+y = 29.4 um, inside the column of bank 2 (core coordinates; the final DEF
+gives 138.5, 30.5 um from the die origin). The second register's only load
+is the root buffer of the reset tree, whose first branches run along the
+south strip and up into the core, and which reaches 2,634 register and
+clock-gate pins in all. No placement region holds the retiming registers, so
+global placement, which shortens wires, put that register and its buffer
+between the branches, and the later steps left them there. Timed on RL1's
+routed database with its hand-off parasitics and the ``func`` constraints,
+the paths from the ``rst_n`` pin and from both retiming registers keep at
+least 119.6 ps of setup slack at the slow corner (from the pin to the
+request register of ``fsc_mem_link``) and 26.3 ps of hold slack at the fast
+corner (from the pin to ``reset_sync_q[0]``).
 
 A reset clears the valid, dirty and LRU bits, the table entries and queue
 pointers, the request and fill state, the response buffers and the cycle
@@ -735,13 +751,14 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   as one 65-bit add; ``forward_hit``, the lookup's take of the forwarded
   word, which loads ``t_forward_q``; and ``refill_after_saturation``, the 32
   bits of ``(now + 1)`` shifted by the lookup's rate. The base reads
-  ``add_carry`` and ``refill_after_saturation`` nowhere; they cost about 450
-  cells. The layout holds all 136 of these nets (``dont_touch``) from the
-  scan swap on, so that every netlist of the base has them by name. Since
-  nothing in the base times the two unread ones, the layout moves their
-  cones beside the registers that the revision feeds, gives them budgets of
-  its own (800 ps to ``add_carry`` and 950 ps to each refill bit), and moves
-  them to SLVT (run R04).
+  ``add_carry`` and ``refill_after_saturation`` nowhere, so the cells that
+  feed only them are carried for the revision alone. The layout holds all
+  136 of these nets (``dont_touch``) from the scan swap on, so that every
+  netlist of the base has them by name. Since nothing in the base times the
+  two unread ones, the layout moves their cones beside the registers that
+  the revision feeds, gives them budgets of its own (800 ps to
+  ``add_carry`` and 950 ps to each refill bit), and moves them to SLVT (run
+  R04).
 - 132 spare cells beside each ALU, all SLVT: 68 two-input ORs, 36 AO22s, 12
   x4 buffers and four each of AND3, NOR2, inverter and AO21, 528 in all,
   with one tie-low cell for every eight spares (68). Global placement puts
@@ -749,6 +766,44 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   repairs leave them alone. The ECO takes the result ORs, the refill AO22s
   and the flags' buffers from them; its own new cells are an inverter, an
   AND2, an AND3 and a NAND3 an ALU, and the repairs' buffers.
+
+The cost of these provisions was measured on the routed base of run RL1.
+A cone counts every cell whose outputs reach only the unread kept nets.
+``forward_hit`` adds nothing, because ``t_forward_q`` reads it in the base.
+Areas are the kit's LEF sizes, which equal its Liberty areas, and power is
+the sign-off's power of each instance on the workload at the typical corner.
+``scripts/provision_cost.py`` computes them from the final netlist and DEF.
+
+.. list-table:: Cost of the provisions in the base (run RL1)
+   :header-rows: 1
+
+   * - Provision
+     - Cells
+     - Area (um2)
+     - Power on the workload (uW)
+   * - Cones of ``add_carry`` and ``refill_after_saturation``
+     - 487
+     - 56.35
+     - 47.2
+   * - Spare cells
+     - 528
+     - 52.49
+     - 7.4
+   * - Tie cells of the spares
+     - 68
+     - 2.97
+     - 0.0
+   * - Total
+     - 1,083
+     - 111.81
+     - 54.6
+
+The total is 0.56% of the base's 20,027 um2 of standard cells and 0.26% of
+its 43,357 um2 core, and draws 0.03% of its 165.4 mW on the workload. The
+spares draw leakage only, since their inputs are tied. Each instance's power
+includes the switching of the net that it drives, so the load that the
+cones' inputs add to nets shared with the base is charged to those nets'
+drivers and is not in the table.
 
 The OR lies on the forwarding loop, and the AO22 on the paths from the
 execute stage into ``t_refill_q``. Run E01 measured the saturating logic at
