@@ -310,6 +310,43 @@ $(ECO_DIR)/layout/final.odb: $(ECO_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb 
 	LAYOUT_DIR=$(ECO_DIR)/layout ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_EDITS=$(ECO_EDITS) \
 		$(call layout_run,flow/eco.tcl,$(ECO_DIR)/layout/logs/eco.log)
 
+# Masks that the revision shares with the base: every cell placement must be
+# the base's, and each GDS layer is reported as the same or changed
+MASK_BASE_GDS ?= $(LAYOUT_DIR)/final.gds
+MASK_REVISION_GDS ?= $(ECO_DIR)/layout/final.gds
+MASK_DIFF_FLAGS ?= --same-cells
+.PHONY: mask-diff mask-diff-test
+mask-diff: $(ECO_DIR)/layout/reports/mask_diff.rpt
+
+$(ECO_DIR)/layout/reports/mask_diff.rpt: $(MASK_BASE_GDS) $(MASK_REVISION_GDS) scripts/mask_diff.py
+	mkdir -p $(ECO_DIR)/layout/reports $(ECO_DIR)/layout/logs
+	$(PYTHON_EXE) scripts/mask_diff.py --layer-map $(GDS_TECH) $(MASK_DIFF_FLAGS) --threads 4 --report $@ \
+		$(MASK_BASE_GDS) $(MASK_REVISION_GDS) > $(ECO_DIR)/layout/logs/mask_diff.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/layout/logs/mask_diff.log; rm -f $@; exit 1; }
+	@cat $@
+
+# The comparison on small layouts: equal ones pass, a moved cell fails it
+MASK_CASES_DIR := build/checks/mask_cases
+mask-diff-test:
+	$(PYTHON_EXE) tests/cases/mask_diff_cases.py --out $(MASK_CASES_DIR)
+	$(PYTHON_EXE) scripts/mask_diff.py --same-cells $(MASK_CASES_DIR)/base.gds $(MASK_CASES_DIR)/same.gds \
+		> $(MASK_CASES_DIR)/same.log 2>&1 || { cat $(MASK_CASES_DIR)/same.log; exit 1; }
+	@for case in moved_cell cell_changed other_top; do \
+		if $(PYTHON_EXE) scripts/mask_diff.py --same-cells $(MASK_CASES_DIR)/base.gds $(MASK_CASES_DIR)/$$case.gds \
+			> $(MASK_CASES_DIR)/$$case.log 2>&1; then \
+			echo "mask diff: passed $$case.gds"; exit 1; \
+		else \
+			echo "mask diff: fails on $$case.gds, as it must"; \
+		fi; \
+	done
+	@if ! grep -q "differs" $(MASK_CASES_DIR)/same.log && $(PYTHON_EXE) scripts/mask_diff.py --same-cells \
+		$(MASK_CASES_DIR)/base.gds $(MASK_CASES_DIR)/metal.gds > $(MASK_CASES_DIR)/metal.log 2>&1 \
+		&& grep -q "differs" $(MASK_CASES_DIR)/metal.log; then \
+		echo "mask diff: equal layouts pass, a moved wire passes with its layers marked as changed"; \
+	else \
+		echo "mask diff: wrong outcome on same.gds or metal.gds"; exit 1; \
+	fi
+
 # Picture of the revision with the cells that the ECO added or used marked
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/layout/reports/eco.cells.png
