@@ -215,68 +215,142 @@ for {set bank 0} {$bank < 4} {incr bank} {
   puts "kept cones: [dict size $cone] cells of bank $bank moved beside the registers that the revision feeds from them"
 }
 
-# Place spare cells beside each ALU for the saturating revision, whose ECO
-# ORs a saturation flag into the 64 result bits and chooses each of the 32
-# refill bits with an AO22. Their inputs are tied low, a tie cell for every
-# few spares, and repairs leave them alone.
+# Place spare cells for the saturating revision beside the cells that its
+# metal-only change joins them to, so that its new nets stay short: an OR
+# beside each fwd_word_q bit, an AO22 beside each t_refill_q bit, a buffer
+# amid each group of 16 result bits (the flag) and two amid each group of 16
+# refill bits (the choice and its complement), and the rest on a grid at
+# t_byte_q, beside the add_carry cone. Their inputs are tied low, a tie cell
+# for every few spares of one kind in order of place, and repairs leave them
+# alone.
 set db [ord::get_db]
 set spare_count 0
+proc mean_location {locations} {
+  set x 0
+  set y 0
+  foreach location $locations {
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
+}
 for {set bank 0} {$bank < 4} {incr bank} {
-  set sum_x 0
-  set sum_y 0
-  set registers 0
+  set results [dict create]
+  set refills [dict create]
+  set byte_location ""
   foreach inst [$block getInsts] {
-    if {[string match "u_bank_$bank\[./\]u_alu\[./\]fwd_word_q*" [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr registers
+    if {![regexp {^u_bank_(\d)[./]u_alu[./](fwd_word_q|t_refill_q|t_byte_q)(\\?\[(\d+)\\?\])?} [$inst getName] \
+        -> inst_bank register - bit] || $inst_bank != $bank || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    switch -- $register {
+      fwd_word_q {
+        dict set results $bit [$inst getLocation]
+      }
+      t_refill_q {
+        dict set refills $bit [$inst getLocation]
+      }
+      t_byte_q {
+        set byte_location [$inst getLocation]
+      }
     }
   }
-  if {$registers == 0} {
-    error "no forwarding registers in bank $bank to place spares beside"
+  if {[dict size $results] != 64 || [dict size $refills] != 32 || $byte_location eq ""} {
+    error "bank $bank has [dict size $results] forwarding and [dict size $refills] refill registers\
+      and [expr {$byte_location eq "" ? "no" : "a"}] t_byte_q, expected 64, 32 and one"
   }
-  set center_x [expr {$sum_x / $registers}]
-  set center_y [expr {$sum_y / $registers}]
+
+  # Give each spare its place by kind, in the order of the setting
+  set spare_places {}
+  set grid_index 0
+  foreach {master_name count} $::env(SPARE_CELLS) {
+    set family [lindex [split $master_name _] 0]
+    set spare_targets {}
+    switch -- $family {
+      OR2x2 {
+        foreach bit [lsort -integer [dict keys $results]] {
+          lappend spare_targets [dict get $results $bit]
+        }
+      }
+      AO22x1 {
+        foreach bit [lsort -integer [dict keys $refills]] {
+          lappend spare_targets [dict get $refills $bit]
+        }
+      }
+      BUFx4 {
+        for {set group 0} {$group < 4} {incr group} {
+          set group_places {}
+          for {set bit [expr {16 * $group}]} {$bit < 16 * ($group + 1)} {incr bit} {
+            lappend group_places [dict get $results $bit]
+          }
+          lappend spare_targets [mean_location $group_places]
+        }
+        foreach copy {0 1} {
+          for {set group 0} {$group < 2} {incr group} {
+            set group_places {}
+            for {set bit [expr {16 * $group}]} {$bit < 16 * ($group + 1)} {incr bit} {
+              lappend group_places [dict get $refills $bit]
+            }
+            lappend spare_targets [mean_location $group_places]
+          }
+        }
+      }
+    }
+    set spare_located {}
+    for {set copy 0} {$copy < $count} {incr copy} {
+      if {$copy < [llength $spare_targets]} {
+        lappend spare_located [lindex $spare_targets $copy]
+      } else {
+        set column [expr {$grid_index % $::env(SPARE_COLUMNS)}]
+        set row [expr {$grid_index / $::env(SPARE_COLUMNS)}]
+        incr grid_index
+        lappend spare_located [list [expr {[lindex $byte_location 0] + [to_dbu [expr {($column - $::env(SPARE_COLUMNS) / 2.0) \
+          * $::env(SPARE_PITCH_X)}]]}] [expr {[lindex $byte_location 1] + [to_dbu [expr {($row - 2) * $::env(SPARE_PITCH_Y)}]]}]]
+      }
+    }
+    foreach location [lsort -index 1 -integer [lsort -index 0 -integer $spare_located]] {
+      lappend spare_places $master_name $location
+    }
+  }
+
+  # Create the spares and their ties
   set index 0
   set tie_net ""
   set tie_nets {}
-  foreach {master_name count} $::env(SPARE_CELLS) {
+  set last_master ""
+  foreach {master_name location} $spare_places {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "no spare cell master $master_name"
     }
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set column [expr {$index % $::env(SPARE_COLUMNS)}]
-      set row [expr {$index / $::env(SPARE_COLUMNS)}]
-      set x [expr {$center_x + [to_dbu [expr {($column - $::env(SPARE_COLUMNS) / 2.0) * $::env(SPARE_PITCH_X)}]]}]
-      set y [expr {$center_y + [to_dbu [expr {($row - 4) * $::env(SPARE_PITCH_Y)}]]}]
-      if {$index % $::env(SPARE_TIE_FANOUT) == 0} {
-        set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] eco_spare_${bank}_tie_$index]
-        set tie_net [odb::dbNet_create $block eco_spare_${bank}_low_$index]
-        [$tie findITerm L] connect $tie_net
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        $tie setDoNotTouch 1
-        lappend tie_nets $tie_net
-      }
-      set spare [odb::dbInst_create $block $master eco_spare_${bank}_$index]
-      foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $tie_net
-        }
-      }
-      $spare setLocation $x $y
-      $spare setPlacementStatus PLACED
-      $spare setDoNotTouch 1
-      incr index
-      incr spare_count
+    lassign $location x y
+    if {$index % $::env(SPARE_TIE_FANOUT) == 0 || $master_name ne $last_master} {
+      set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] eco_spare_${bank}_tie_$index]
+      set tie_net [odb::dbNet_create $block eco_spare_${bank}_low_$index]
+      [$tie findITerm L] connect $tie_net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      $tie setDoNotTouch 1
+      lappend tie_nets $tie_net
     }
+    set last_master $master_name
+    set spare [odb::dbInst_create $block $master eco_spare_${bank}_$index]
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    $spare setDoNotTouch 1
+    incr index
+    incr spare_count
   }
   foreach net $tie_nets {
     $net setDoNotTouch 1
   }
-  puts [format "spares: %d cells beside bank %d's ALU at %.1f, %.1f um" $index $bank [to_um $center_x] [to_um $center_y]]
+  puts [format "spares: %d cells of bank %d beside their registers and on a grid at t_byte_q (%.1f, %.1f um)" \
+    $index $bank [to_um [lindex $byte_location 0]] [to_um [lindex $byte_location 1]]]
 }
 
 estimate_parasitics -placement
