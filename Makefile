@@ -203,10 +203,10 @@ clock-branches:
 	LAYOUT_STAGE=$(BRANCH_STAGE) $(call layout_run,scripts/clock_branches.tcl,$(LAYOUT_LOGS)/clock_branches_$(BRANCH_STAGE).log)
 
 # Whole sign-off of both revisions from the sources: the bench of each, the
-# base's layout to GDS with its placement reports, the saturating revision by
-# ECO on that routed database, the sign-off command on each, one at a time,
-# then the project's own checks on each. Every step runs even if an earlier
-# one fails, and the target fails if any did.
+# base's layout to GDS with its placement reports, the saturating revision as
+# a metal-only change of that routed database, the sign-off command on each,
+# one at a time, then the project's own checks on each. Every step runs even
+# if an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from the run; --release applies the release
 # bars and compares the figures with that record, so it runs on its own
@@ -220,9 +220,10 @@ signoff:
 	step() { echo "signoff: $$1 at $$(( ($$(date +%s) - started) / 60 )) min"; }; \
 	step "base: bench, layout to GDS"; \
 	$(MAKE) --no-print-directory bench place final || { status=1; base=1; }; \
-	step "saturating revision: bench, ECO to GDS"; \
+	step "saturating revision: bench, metal-only ECO to GDS"; \
 	$(MAKE) --no-print-directory bench-saturating || status=1; \
-	if [ $$base -eq 0 ]; then $(MAKE) --no-print-directory eco eco-gds || { status=1; revision=1; }; else revision=1; fi; \
+	if [ $$base -eq 0 ]; then $(MAKE) --no-print-directory eco-metal eco-metal-gds || { status=1; revision=1; }; \
+	else revision=1; fi; \
 	step "base: sign-off"; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	step "saturating revision: sign-off"; \
@@ -310,19 +311,60 @@ $(ECO_DIR)/layout/final.odb: $(ECO_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb 
 	LAYOUT_DIR=$(ECO_DIR)/layout ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_EDITS=$(ECO_EDITS) \
 		$(call layout_run,flow/eco.tcl,$(ECO_DIR)/layout/logs/eco.log)
 
+# Saturating revision as a metal-only change of the base
+# Every cell comes from the spares where the base placed them; only the
+# changed nets are routed, around the rest of the base's wiring, and their
+# wires are spliced into the base's DEF.
+ECO_METAL_DIR ?= $(ECO_DIR)/metal
+ECO_METAL_EDITS := $(ECO_METAL_DIR)/edits.txt
+
+# The revision that is signed off and handed over
+ECO_FINAL_DIR ?= $(ECO_METAL_DIR)
+
+.PHONY: eco-metal eco-metal-gds
+
+eco-metal: $(ECO_DIR)/synth.done $(ECO_METAL_DIR)/final.odb
+
+eco-metal-gds: $(ECO_METAL_DIR)/final.gds
+
+$(ECO_METAL_EDITS): $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def scripts/eco_saturate.py
+	mkdir -p $(ECO_METAL_DIR)
+	$(PYTHON_EXE) scripts/eco_saturate.py --metal-only --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).v \
+		--def $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def --edits $@ --report $(ECO_METAL_DIR)/edits.rpt
+
+# Changed nets routed around the held wiring
+$(ECO_METAL_DIR)/eco_route.def: $(ECO_METAL_EDITS) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def flow/eco_metal.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_METAL_DIR)/logs
+	LAYOUT_DIR=$(ECO_METAL_DIR) ECO_BASE_DEF=$(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def ECO_EDITS=$(ECO_METAL_EDITS) \
+		$(call layout_run,flow/eco_metal.tcl,$(ECO_METAL_DIR)/logs/eco_route.log)
+
+# Base DEF with the changed nets' connections and wiring
+$(ECO_METAL_DIR)/final.def: $(ECO_METAL_DIR)/eco_route.def scripts/splice_def.py
+	$(PYTHON_EXE) scripts/splice_def.py --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def --routed $< \
+		--nets $(ECO_METAL_DIR)/eco_changed_nets.txt --out $@ --report $(ECO_METAL_DIR)/reports/eco_metal.splice.rpt
+
+# Database, timing and the change report
+$(ECO_METAL_DIR)/final.odb: $(ECO_METAL_DIR)/final.def flow/eco_metal_report.tcl $(FLOW_COMMON)
+	LAYOUT_DIR=$(ECO_METAL_DIR) ECO_BASE_DEF=$(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def \
+		$(call layout_run,flow/eco_metal_report.tcl,$(ECO_METAL_DIR)/logs/eco_report.log)
+
+$(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_METAL_DIR)/final.def --tech $(GDS_TECH) --lef $(GDS_LEFS) \
+		--gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_METAL_DIR)/logs/gds.log 2>&1
+
 # Masks that the revision shares with the base: every cell placement must be
 # the base's, and each GDS layer is reported as the same or changed
 MASK_BASE_GDS ?= $(LAYOUT_DIR)/final.gds
-MASK_REVISION_GDS ?= $(ECO_DIR)/layout/final.gds
+MASK_REVISION_GDS ?= $(ECO_FINAL_DIR)/final.gds
 MASK_DIFF_FLAGS ?= --same-cells
 .PHONY: mask-diff mask-diff-test
-mask-diff: $(ECO_DIR)/layout/reports/mask_diff.rpt
+mask-diff: $(ECO_FINAL_DIR)/reports/mask_diff.rpt
 
-$(ECO_DIR)/layout/reports/mask_diff.rpt: $(MASK_BASE_GDS) $(MASK_REVISION_GDS) scripts/mask_diff.py
-	mkdir -p $(ECO_DIR)/layout/reports $(ECO_DIR)/layout/logs
+$(ECO_FINAL_DIR)/reports/mask_diff.rpt: $(MASK_BASE_GDS) $(MASK_REVISION_GDS) scripts/mask_diff.py
+	mkdir -p $(ECO_FINAL_DIR)/reports $(ECO_FINAL_DIR)/logs
 	$(PYTHON_EXE) scripts/mask_diff.py --layer-map $(GDS_TECH) $(MASK_DIFF_FLAGS) --threads 4 --report $@ \
-		$(MASK_BASE_GDS) $(MASK_REVISION_GDS) > $(ECO_DIR)/layout/logs/mask_diff.log 2>&1 \
-		|| { tail -40 $(ECO_DIR)/layout/logs/mask_diff.log; rm -f $@; exit 1; }
+		$(MASK_BASE_GDS) $(MASK_REVISION_GDS) > $(ECO_FINAL_DIR)/logs/mask_diff.log 2>&1 \
+		|| { tail -40 $(ECO_FINAL_DIR)/logs/mask_diff.log; rm -f $@; exit 1; }
 	@cat $@
 
 # The comparison on small layouts: equal ones pass, a moved cell fails it
@@ -356,19 +398,19 @@ $(ECO_DIR)/layout/reports/eco.cells.png: $(ECO_DIR)/layout/final.odb flow/eco_pi
 		> $(ECO_DIR)/layout/logs/eco_picture.log 2>&1
 
 # Hand-off views of the revision, one session a corner
-handoff-saturating: $(ECO_DIR)/layout/handoff/menton_fsc_fast.lib
+handoff-saturating: $(ECO_FINAL_DIR)/handoff/menton_fsc_fast.lib
 
-$(ECO_DIR)/layout/handoff/menton_fsc_slow.lib: $(ECO_DIR)/layout/final.gds constraints/func.sdc constraints/shift.sdc \
+$(ECO_FINAL_DIR)/handoff/menton_fsc_slow.lib: $(ECO_FINAL_DIR)/final.gds constraints/func.sdc constraints/shift.sdc \
 		flow/handoff.tcl scripts/check_abstract.py $(FLOW_COMMON)
-	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=slow \
-		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_slow.log)
-	$(PYTHON_EXE) scripts/check_abstract.py $(ECO_DIR)/layout/handoff/menton_fsc.lef \
-		> $(ECO_DIR)/layout/logs/10_check_abstract.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/layout/logs/10_check_abstract.log; rm -f $@; exit 1; }
+	LAYOUT_DIR=$(ECO_FINAL_DIR) HANDOFF_CORNER=slow \
+		$(call layout_run,flow/handoff.tcl,$(ECO_FINAL_DIR)/logs/10_handoff_slow.log)
+	$(PYTHON_EXE) scripts/check_abstract.py $(ECO_FINAL_DIR)/handoff/menton_fsc.lef \
+		> $(ECO_FINAL_DIR)/logs/10_check_abstract.log 2>&1 \
+		|| { tail -20 $(ECO_FINAL_DIR)/logs/10_check_abstract.log; rm -f $@; exit 1; }
 
-$(ECO_DIR)/layout/handoff/menton_fsc_fast.lib: $(ECO_DIR)/layout/handoff/menton_fsc_slow.lib
-	LAYOUT_DIR=$(ECO_DIR)/layout HANDOFF_CORNER=fast \
-		$(call layout_run,flow/handoff.tcl,$(ECO_DIR)/layout/logs/10_handoff_fast.log)
+$(ECO_FINAL_DIR)/handoff/menton_fsc_fast.lib: $(ECO_FINAL_DIR)/handoff/menton_fsc_slow.lib
+	LAYOUT_DIR=$(ECO_FINAL_DIR) HANDOFF_CORNER=fast \
+		$(call layout_run,flow/handoff.tcl,$(ECO_FINAL_DIR)/logs/10_handoff_fast.log)
 
 # GDS of the revision from its final DEF
 $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/merge_gds.py

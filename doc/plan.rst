@@ -735,9 +735,13 @@ whose elapsed time is ``now + 1``, so its refill is ``(now + 1)`` shifted by
 the command's rate; the patch chooses that refill after the shift, so that
 the flag, which comes late, passes one gate before ``t_refill_q``. The patch
 is applied by script to the routed base database, with the clock tree,
-macros and pins frozen. It may add at most 300 cells and move at most 1% of
-instances (about 1,160 of R03's 116,131), and it is proved equivalent to the
-patched RTL and signed off to the same targets.
+macros and pins frozen. The requirements allow it to add at most 300 cells
+and move at most 1% of instances (about 1,160 of R03's 116,131). Since
+release 1.1 it adds, removes, moves and resizes none: it takes every cell
+from the spares and ties where the base placed them and changes only wires
+and vias, so that both revisions share the base's front-end masks and
+wafers held after the base layers can be finished as either revision. It is
+proved equivalent to the patched RTL and signed off to the same targets.
 
 A trial synthesis (run E01) added 73 cells an ALU, 292 of the 300, before any
 buffer, tie or hold cell of the layout, and the trials on R02 and R03 (run
@@ -759,13 +763,20 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   the revision feeds, gives them budgets of its own (800 ps to
   ``add_carry`` and 950 ps to each refill bit), and moves them to SLVT (run
   R04).
-- 132 spare cells beside each ALU, all SLVT: 68 two-input ORs, 36 AO22s, 12
+- 132 spare cells for each ALU, all SLVT: 68 two-input ORs, 36 AO22s, 12
   x4 buffers and four each of AND3, NOR2, inverter and AO21, 528 in all,
-  with one tie-low cell for every eight spares (68). Global placement puts
-  them on a grid at the centroid of the ALU's forwarding registers, and
-  repairs leave them alone. The ECO takes the result ORs, the refill AO22s
-  and the flags' buffers from them; its own new cells are an inverter, an
-  AND2, an AND3 and a NAND3 an ALU, and the repairs' buffers.
+  with a tie-low cell for every eight spares of one kind. Global placement
+  puts each spare beside the cells that the revision joins it to: an OR
+  beside each ``fwd_word_q`` bit, an AO22 beside each ``t_refill_q`` bit, a
+  buffer amid each group of 16 result bits and two amid each group of 16
+  refill bits, and the rest on a grid at ``t_byte_q``, beside the
+  ``add_carry`` cone. Repairs leave them alone. The ECO takes from them, an
+  ALU, 64 ORs, 32 AO22s, eight buffers, two AND3s (the flag, with two inputs
+  on ``add_carry``, and the refill choice) and two inverters (``t_byte_q``
+  from its register's inverted output, and the choice's complement). Runs
+  R04 to RL1 kept the spares on one grid at the forwarding registers'
+  centroid; a metal-only change from that grid missed setup by 273 ps
+  (run E04), because its nets had to leave a fully routed cluster.
 
 The cost of these provisions was measured on the routed base of run RL1.
 A cone counts every cell whose outputs reach only the unread kept nets.

@@ -123,3 +123,8 @@ export ECO_MOVE_SPARES  ?= 1
 export ECO_MACRO_CLEARANCE ?= 3.0
 # Calls of the detailed router on the ECO's changed nets while violations are left
 export ECO_ROUTE_CALLS  ?= 3
+# Calls of the detailed router in the metal-only ECO, each freeing the nets
+# that the last one's violations name
+export ECO_METAL_ROUTE_CALLS ?= 6
+# Nets whose wiring the metal-only ECO holds while it routes: all, or the clock nets alone
+export ECO_METAL_HOLD ?= clock

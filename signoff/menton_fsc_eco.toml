@@ -1,4 +1,4 @@
-# Menton-FSC sign-off, saturating revision, made by ECO on the base's routed database
+# Menton-FSC sign-off, saturating revision, a metal-only change of the base's routed database
 
 include = "signoff/menton_fsc.limits.toml"
 design = "design_saturating.json"
@@ -12,8 +12,8 @@ eco = "build/eco"
 # the netlist that the ECO's final netlist must equal
 [files]
 synth = "$eco/synth/menton_fsc.v"
-def = "$eco/layout/final.def"
-gds = "$eco/layout/final.gds"
+def = "$eco/metal/final.def"
+gds = "$eco/metal/final.gds"
 
 # Operating modes
 [[mode]]
@@ -40,20 +40,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are swapped in and stitched by location during the base's layout; the RTL ties scan_out low"
 
-# What the ECO leaves as the base's routed database had it
+# What the ECO leaves as the base's routed database had it: every cell, fill
+# included, in its place, so that the revision shares the base's front-end
+# masks
 [frozen]
 start = "$layout/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_spare_*"]
-reason = "the ECO takes its ORs, AO22s and buffers from the spare cells that the base placed beside each ALU, and places each one that it uses beside the registers it feeds or at its connections"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "ports", "outline"]
+reason = "the revision is made from the spare and tie cells that the base placed beside each ALU, by changing wires and vias alone"
 
-# The ECO's own bounds: at most 300 added cells, and at most 1% of the
-# base's instances moved (116,131 cells without fill in R03; the bound is
-# set on that count)
+# No cell is added, removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 1161
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
