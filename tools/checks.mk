@@ -81,10 +81,10 @@ targets:
 ECO_CHECKS_DIR    ?= build/checks_saturating
 ECO_BENCH_DIR     ?= build/tb_saturating
 TARGETS_ECO_TRACE ?= $(ECO_CHECKS_DIR)/trace_match.log
-TARGETS_ECO_ARGS   = --floorplan-log $(ECO_BASE_DIR)/logs/1_floorplan.log --netlist $(ECO_DIR)/layout/final.v \
+TARGETS_ECO_ARGS   = --floorplan-log $(ECO_BASE_DIR)/logs/1_floorplan.log --netlist $(ECO_FINAL_DIR)/final.v \
 	--macros $(LAYOUT_MACROS) --workload-log $(ECO_BENCH_DIR)/runs/workload-1.log \
 	--sources eco/saturate.patch $(sort $(wildcard rtl/*.v)) $(BENCH_FILES) --trace-log $(TARGETS_ECO_TRACE) \
-	--eco-summary $(ECO_DIR)/layout/reports/eco.summary.txt --layout-dir $(ECO_DIR)/layout
+	--eco-summary $(ECO_FINAL_DIR)/reports/eco.summary.txt --layout-dir $(ECO_FINAL_DIR)
 
 .PHONY: targets-saturating scan-flush-saturating netlist-reset-saturating checks-saturating
 targets-saturating:
@@ -96,7 +96,7 @@ targets-saturating:
 
 # Scan flush through the revision's routed netlist, with the base's chains
 scan-flush-saturating:
-	@$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_NETLIST=$(ECO_DIR)/layout/final.v \
+	@$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_NETLIST=$(ECO_FINAL_DIR)/final.v \
 		SCAN_FLUSH_REPORT=$(ECO_BASE_DIR)/logs/4_2_stitch.log CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Four-state reset of the revision's synthesized netlist
@@ -109,6 +109,7 @@ checks-saturating:
 	$(MAKE) --no-print-directory scan-flush-saturating || status=1; \
 	$(MAKE) --no-print-directory netlist-reset-saturating || status=1; \
 	$(MAKE) --no-print-directory targets-saturating || status=1; \
+	$(MAKE) --no-print-directory mask-diff || status=1; \
 	exit $$status
 
 # Each check on its bad input, where it must fail

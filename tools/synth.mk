@@ -69,6 +69,6 @@ eqcheck: $(EQCHECK_NETLIST)
 # file is read, so they stand in the recipe alone
 .PHONY: eco-equivalence
 eco-equivalence:
-	$(MAKE) --no-print-directory $(ECO_DIR)/synth.done $(ECO_DIR)/layout/final.odb
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_DIR)/layout/final.v SYNTH_RTL="$(ECO_RTL_FILES)" \
+	$(MAKE) --no-print-directory $(ECO_DIR)/synth.done $(ECO_FINAL_DIR)/final.odb
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_FINAL_DIR)/final.v SYNTH_RTL="$(ECO_RTL_FILES)" \
 		SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages EQCHECK_DIR=$(ECO_DIR)/eqcheck
