@@ -187,5 +187,46 @@ unless marked. Records of the runs are beside this file.
      - +168.7
      - +182.4
 
+   * - `E04a to E04d <e04_metal_only.rst>`_
+     - 4a3f5c2 and the working tree
+     - the saturating revision as a metal-only change of RL1's base (R04c),
+       from the spare grid in place (rejected)
+     - 0 added, 432 spares connected in place
+     - E04b: -273.2, E04d: -281.7
+     - E04d: -11,798.7
+     - E04b: +7.5 (fast)
+     -
+     - E04a: 105 left, E04b and E04d: 0, E04c: 1 left
+     -
+     - E04b: -92.2, E04d: -176.2
+     - +150.0, +151.4
+   * - `R05 <e04_metal_only.rst>`_
+     - 9e09588
+     - routed GDS: the base with each spare placed beside the cells that the
+       revision joins it to
+     - 109,643 in the final netlist, 6,664 hold buffers added
+     - +12.3 (flow, on the kept nets' budgets)
+     - 0
+     - +7.5 (fast)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - +192.3 (stamp paths +152.2)
+     - +174.3
+   * - `E04 <e04_metal_only.rst>`_
+     - f3bd24e
+     - the saturating revision as a metal-only change of R05's routed
+       database
+     - 0 added, removed, moved or resized; 432 spares connected; 1,462
+       nets of the base routed again
+     - +39.7 (flow)
+     - 0
+     - +7.3 (fast)
+     -
+     - 0 (router)
+     - 43,357 (core)
+     - +40.7 (into ``t_refill_q`` +77.7)
+     - +174.3
+
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

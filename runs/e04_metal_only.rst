@@ -89,3 +89,117 @@ each spare beside its register.
 The spares in place cannot make the revision's timing, so the base's spare
 positions change, for that reason alone: run R05 places each spare beside
 the cells that the revision joins it to. The spare mix is unchanged.
+
+The new base, R05
+-----------------
+
+R05 is R04c's flow with the spares placed by kind (commit 9e09588), built
+in ``build/r05`` on 6 threads from the same synthesis settings. Each ALU's
+64 ORs and 32 AO22s now stand beside their registers, its eight buffers
+amid their groups, and the other 28 spares on a grid at ``t_byte_q``; a tie
+cell serves up to eight spares of one kind, 80 in all (R04c: 68).
+
+.. list-table:: Routed base, flow's extraction, slow corner unless marked
+   :header-rows: 1
+
+   * - Figure
+     - R04c
+     - R05
+   * - Setup WNS (ps)
+     - +10.0 on the kept nets' budgets
+     - +12.3 on the kept nets' budgets
+   * - Hold WNS, fast corner (ps)
+     - +7.4
+     - +7.5
+   * - Forwarding loop (ps)
+     - +151.8
+     - +192.3
+   * - Pending-miss loop (ps)
+     - +157.1
+     - +174.3
+   * - Stamp paths (ps)
+     - +147.1
+     - +152.2
+   * - Hold buffers
+     - 7,284
+     - 6,664
+   * - Cells in the final netlist
+     - 108,608
+     - 109,643
+   * - Registers' clock spread, slow and fast (ps)
+     - 31.3, 24.6
+     - 28.9, 27.0
+   * - Router violations
+     - 0
+     - 0
+
+The revision on R05
+-------------------
+
+.. list-table:: E04 on R05, slow corner unless marked
+   :header-rows: 1
+
+   * - Figure
+     - E03 on R04c (full layers)
+     - E04 on R05 (metal only)
+   * - Cells added, removed, moved, resized
+     - 16, 0, 416, 0
+     - 0, 0, 0, 0
+   * - Spares used (of 528)
+     - 416
+     - 432: 256 ORs, 128 AO22s, 32 buffers, 8 AND3s, 8 inverters
+   * - Nets whose pins changed, new nets
+     - 1,012 routed again
+     - 1,032, 432
+   * - Nets of the base whose wiring changed
+     - 1,941 (clock nets among them: 32)
+     - 1,462 (clock nets: none); the sign-off's ``nets_rerouted`` is 1,894
+       with the new nets
+   * - Router calls and violations
+     - 1 call, 0
+     - 1 call, 0 (66 s)
+   * - Setup WNS (ps)
+     - +46.4
+     - +39.7
+   * - Hold WNS, fast corner (ps)
+     - +7.5
+     - +7.3
+   * - Into ``fwd_word_q`` (ps)
+     - +108.3
+     - +40.7
+   * - Into ``t_refill_q`` (ps)
+     - +102.6
+     - +77.7
+   * - Pending-miss loop (ps)
+     - +157.1
+     - +174.3
+   * - Masks that differ from the base
+     - 25 of 42 GDS layers, front end included
+     - 12 of 42: M2 to M7 and V1 to V6
+
+The four tie cells that held the overflow registers low stay in place and
+keep their own nets, now without a load: the sign-off's frozen check counts a
+cell with no net at all as removed (``cells_removed`` was 4 in the first
+try). E04's worst path into ``fwd_word_q`` is the flag::
+
+    _131893_/Y (XNOR2x2)          add_carry           1157.86
+    eco_spare_3_116/Y (AND3x1)    14.36 fF   89.18    1247.05   the flag
+    eco_spare_3_104/Y (BUFx4)     24.57 fF   73.16    1320.21
+    eco_spare_3_18/Y (OR2x2)       1.06 fF   33.70    1353.90
+    u_bank_3.u_alu.fwd_word_q[14]/D                   1354.04   slack +40.84
+
+The flag's AND3 stands on the grid at ``t_byte_q`` and its net reaches the
+four buffers amid the result bits over 67 to 73 um; E03's AND2 stood at the
+centroid of its loads. The loop keeps 40.7 ps, less than E03's 108.3 ps but
+above the sign-off's zero. The other nets are short: 0.7 um (ORs to their
+registers) and 1.4 um (AO22s) on average.
+
+Checks run on E04 in ``build/e05``: the sign-off command's ``--only
+frozen,goals,structure`` passed frozen (6 of 6: ``base_layers``,
+``clock_tree``, ``pins``, ``pin_order``, ``ports``, ``outline``, with no
+exception) and structure, and the four cell goals at 0; the goals that need
+the bench and the die area were left to the whole run. The equivalence
+checker proved the revision's netlist equal to the patched RTL in 47 s
+(``make eco-equivalence``). ``make mask-diff`` found every cell placement
+and definition equal, and 30 of 42 GDS layers the same. The whole sign-off
+of both revisions is the release run RL2.

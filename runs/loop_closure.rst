@@ -316,8 +316,53 @@ the refill choice. On R04 and R04b E03 gives the worst path into
      - +157.1
      - +108.6 (every path into ``t_refill_q``: +102.6)
      - The revision, 16 cells added and 416 spares moved
+   * - E04b on R04c
+     - Metal-only ECO route, extracted
+     - -92.2
+     - +150.0
+     - -273.2
+     - The revision from the spare grid in place: its nets led out of the
+       full grid and back, up to 149 um
+   * - E04d on R04c
+     - Metal-only ECO route, extracted
+     - -176.2
+     - +151.4
+     - -281.7
+     - As E04b, the changed nets routed first
+   * - R05
+     - Detailed placement
+     - +244.9
+     - +211.2
+     - +164.2
+     - Each spare placed beside the cells that the revision joins it to
+   * - R05
+     - Global route
+     - +189.6
+     - +161.4
+     -
+     -
+   * - R05
+     - Detailed route
+     - +192.3
+     - +174.3
+     - +152.2
+     -
+   * - E04 on R05
+     - Metal-only ECO route, extracted
+     - +40.7
+     - +174.3
+     - +80.8 (every path into ``t_refill_q``: +77.7)
+     - The revision from 432 spares in place, no cell added, moved or
+       resized
 
 On R04c the revision spends 43.5 ps of the forwarding loop's 151.8 ps and
 38.5 ps of the stamp paths' 147.1 ps, below E01's 71 ps and 68 ps, because
 the flag now comes from the carry and passes one gate before each register.
 Both revisions therefore close both loops with about 100 ps in hand.
+
+On R05 the metal-only revision spends 151.6 ps of the forwarding loop's
+192.3 ps and 71.4 ps of the stamp paths' 152.2 ps, above E01's 71 ps and
+68 ps, because the flag's AND3 stands on the spare grid at ``t_byte_q``, 67
+to 73 um of wire from the four buffers amid the result bits (run E04). Both
+loops still close in the revision, the forwarding loop with 40.7 ps in
+hand.
