@@ -739,9 +739,11 @@ macros and pins frozen. The requirements allow it to add at most 300 cells
 and move at most 1% of instances (about 1,160 of R03's 116,131). Since
 release 1.1 it adds, removes, moves and resizes none: it takes every cell
 from the spares and ties where the base placed them and changes only wires
-and vias, so that both revisions share the base's front-end masks and
-wafers held after the base layers can be finished as either revision. It is
-proved equivalent to the patched RTL and signed off to the same targets.
+and vias, so that wafers held after the base layers can be finished as
+either revision. The two revisions share every front-end mask, V0 and M1,
+and V7 to M9, and differ on M2 to M7 and V1 to V6 alone (run E04, ``make
+mask-diff``). It is proved equivalent to the patched RTL and signed off to
+the same targets.
 
 A trial synthesis (run E01) added 73 cells an ALU, 292 of the 300, before any
 buffer, tie or hold cell of the layout, and the trials on R02 and R03 (run
