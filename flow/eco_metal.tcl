@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set started [clock seconds]
 set base_def $::env(ECO_BASE_DEF)
 
-# Read the base's DEF; the router crashes on this session's own database
+# Read the base's DEF, whose other lines the revision's DEF keeps
 read_libraries
 read_views
 read_def $base_def
@@ -13,7 +13,6 @@ read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
-set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $layout_dir/reports
 file mkdir $reports
