@@ -389,6 +389,28 @@ mask-diff-test:
 		echo "mask diff: wrong outcome on same.gds or metal.gds"; exit 1; \
 	fi
 
+# The DEF splice on small DEFs: a held net, a net routed again and a new one
+# pass, and a moved cell must fail it
+SPLICE_CASES_DIR := build/checks/splice_cases
+.PHONY: splice-def-test metal-check-tests
+splice-def-test:
+	mkdir -p $(SPLICE_CASES_DIR)
+	$(PYTHON_EXE) scripts/splice_def.py --base tests/cases/splice_base.def --routed tests/cases/splice_routed.def \
+		--nets tests/cases/splice_nets.txt --out $(SPLICE_CASES_DIR)/routed.def --report $(SPLICE_CASES_DIR)/routed.rpt
+	@grep -q "^    - n3 + USE SIGNAL ;" $(SPLICE_CASES_DIR)/routed.def \
+		&& grep -q "^NETS 3 ;" $(SPLICE_CASES_DIR)/routed.def \
+		|| { echo "splice def: the new net or the count is missing"; exit 1; }
+	@if $(PYTHON_EXE) scripts/splice_def.py --base tests/cases/splice_base.def --routed tests/cases/splice_moved.def \
+		--nets tests/cases/splice_nets.txt --out $(SPLICE_CASES_DIR)/moved.def --report $(SPLICE_CASES_DIR)/moved.rpt \
+		> $(SPLICE_CASES_DIR)/moved.log 2>&1; then \
+		echo "splice def: passed a routing session with a moved cell"; exit 1; \
+	else \
+		echo "splice def: fails on a moved cell, as it must"; \
+	fi
+
+# The metal-only stage's own checks on bad inputs
+metal-check-tests: splice-def-test mask-diff-test check-abstract-test
+
 # Picture of the revision with the cells that the ECO added or used marked
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/layout/reports/eco.cells.png

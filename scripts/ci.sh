@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 CI_DIR=build/ci
 STEPS=(function revision-rtl function-saturating flow equivalence early trace scan-flush netlist-reset
-    layout-checks-fail-on-bad-inputs)
+    layout-checks-fail-on-bad-inputs metal-checks-fail-on-bad-inputs)
 
 # Two lanes run side by side, so a landing takes twelve cores. The sign-off
 # runs get six each, and the make steps keep the counts pinned in tools/, at
@@ -56,6 +56,7 @@ function_lane() {
     step function-saturating partial signoff run signoff/menton_fsc_eco.toml --only lock,design,bench \
         --out "${CI_DIR}/function_saturating" -j "${LANE_CORES}"
     step trace python3 scripts/trace_match.py
+    step metal-checks-fail-on-bad-inputs make metal-check-tests
 
     # Check the flow's netlists in this lane, because the early run holds the other one for minutes
     await_flow
