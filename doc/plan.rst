@@ -541,20 +541,21 @@ therefore takes a transfer while the logic behind it is in reset. After
 that the interface allows, and the first transfer falls on an edge where the
 logic is out of reset.
 
-In run RL1's layout, ``reset_sync_q[0]`` is placed in the south strip at
-x = 205.7 um, y = 1.4 um, and ``reset_sync_q[1]`` at x = 137.4 um,
+In run RL2's layout (R05), ``reset_sync_q[0]`` is placed in the south
+strip at x = 205.7 um, y = 1.4 um, and ``reset_sync_q[1]`` at x = 139.4 um,
 y = 29.4 um, inside the column of bank 2 (core coordinates; the final DEF
-gives 138.5, 30.5 um from the die origin). The second register's only load
-is the root buffer of the reset tree, whose first branches run along the
-south strip and up into the core, and which reaches 2,634 register and
-clock-gate pins in all. No placement region holds the retiming registers, so
-global placement, which shortens wires, put that register and its buffer
-between the branches, and the later steps left them there. Timed on RL1's
-routed database with its hand-off parasitics and the ``func`` constraints,
-the paths from the ``rst_n`` pin and from both retiming registers keep at
-least 119.6 ps of setup slack at the slow corner (from the pin to the
-request register of ``fsc_mem_link``) and 26.3 ps of hold slack at the fast
-corner (from the pin to ``reset_sync_q[0]``).
+gives 140.5, 30.5 um from the die origin, 2 um east of its place in RL1).
+The second register's only load is the root buffer of the reset tree, whose
+first branches run along the south strip and up into the core, and which
+reaches 2,634 register and clock-gate pins in all. No placement region holds
+the retiming registers, so global placement, which shortens wires, put that
+register and its buffer between the branches, and the later steps left them
+there. Timed on RL1's routed database (R04c) with its hand-off parasitics
+and the ``func`` constraints, the paths from the ``rst_n`` pin and from both
+retiming registers keep at least 119.6 ps of setup slack at the slow corner
+(from the pin to the request register of ``fsc_mem_link``) and 26.3 ps of
+hold slack at the fast corner (from the pin to ``reset_sync_q[0]``); they
+were not timed again on R05.
 
 A reset clears the valid, dirty and LRU bits, the table entries and queue
 pointers, the request and fill state, the response buffers and the cycle
@@ -780,14 +781,15 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   centroid; a metal-only change from that grid missed setup by 273 ps
   (run E04), because its nets had to leave a fully routed cluster.
 
-The cost of these provisions was measured on the routed base of run RL1.
-A cone counts every cell whose outputs reach only the unread kept nets.
-``forward_hit`` adds nothing, because ``t_forward_q`` reads it in the base.
-Areas are the kit's LEF sizes, which equal its Liberty areas, and power is
-the sign-off's power of each instance on the workload at the typical corner.
-``scripts/provision_cost.py`` computes them from the final netlist and DEF.
+The cost of these provisions was measured on the routed base R05 of the
+release run RL2. A cone counts every cell whose outputs reach only the unread
+kept nets. ``forward_hit`` adds nothing, because ``t_forward_q`` reads it in
+the base. Areas are the kit's LEF sizes, which equal its Liberty areas, and
+power is the sign-off's power of each instance on the workload at the typical
+corner. ``scripts/provision_cost.py`` (``make provision-cost``) computes them
+from the final netlist and DEF.
 
-.. list-table:: Cost of the provisions in the base (run RL1)
+.. list-table:: Cost of the provisions in the base (run RL2)
    :header-rows: 1
 
    * - Provision
@@ -797,26 +799,27 @@ the sign-off's power of each instance on the workload at the typical corner.
    * - Cones of ``add_carry`` and ``refill_after_saturation``
      - 487
      - 56.35
-     - 47.2
+     - 47.3
    * - Spare cells
      - 528
      - 52.49
      - 7.4
    * - Tie cells of the spares
-     - 68
-     - 2.97
+     - 80
+     - 3.50
      - 0.0
    * - Total
-     - 1,083
-     - 111.81
-     - 54.6
+     - 1,095
+     - 112.34
+     - 54.7
 
-The total is 0.56% of the base's 20,027 um2 of standard cells and 0.26% of
-its 43,357 um2 core, and draws 0.03% of its 165.4 mW on the workload. The
+The total is 0.56% of the base's 20,133 um2 of standard cells and 0.26% of
+its 43,357 um2 core, and draws 0.03% of its 165.2 mW on the workload. The
 spares draw leakage only, since their inputs are tied. Each instance's power
 includes the switching of the net that it drives, so the load that the
 cones' inputs add to nets shared with the base is charged to those nets'
-drivers and is not in the table.
+drivers and is not in the table. Release 1.0's base (RL1) carried 1,083
+cells of 111.8 um2, with 68 ties.
 
 The OR lies on the forwarding loop, and the AO22 on the paths from the
 execute stage into ``t_refill_q``. Run E01 measured the saturating logic at
