@@ -202,6 +202,13 @@ BRANCH_STAGE ?= 7_droute
 clock-branches:
 	LAYOUT_STAGE=$(BRANCH_STAGE) $(call layout_run,scripts/clock_branches.tcl,$(LAYOUT_LOGS)/clock_branches_$(BRANCH_STAGE).log)
 
+# Place and slack of the two reset retiming registers on a routed stage, for
+# the plan's reset section: make reset-paths RESET_STAGE=7_droute
+RESET_STAGE ?= 7_droute
+.PHONY: reset-paths
+reset-paths:
+	LAYOUT_STAGE=$(RESET_STAGE) $(call layout_run,scripts/reset_paths.tcl,$(LAYOUT_LOGS)/reset_paths_$(RESET_STAGE).log)
+
 # Whole sign-off of both revisions from the sources: the bench of each, the
 # base's layout to GDS with its placement reports, the saturating revision as
 # a metal-only change of that routed database, the sign-off command on each,

@@ -550,12 +550,17 @@ first branches run along the south strip and up into the core, and which
 reaches 2,634 register and clock-gate pins in all. No placement region holds
 the retiming registers, so global placement, which shortens wires, put that
 register and its buffer between the branches, and the later steps left them
-there. Timed on RL1's routed database (R04c) with its hand-off parasitics
-and the ``func`` constraints, the paths from the ``rst_n`` pin and from both
-retiming registers keep at least 119.6 ps of setup slack at the slow corner
-(from the pin to the request register of ``fsc_mem_link``) and 26.3 ps of
-hold slack at the fast corner (from the pin to ``reset_sync_q[0]``); they
-were not timed again on R05.
+there. R05 reopened the base for the spares' places alone and left this
+register where placement puts it, so the second register is not in the
+south strip that this section first gave for both. Timed on R05's routed
+database with its own extraction and the ``func`` constraints (``make
+reset-paths``, on RL2's build), the paths from the ``rst_n`` pin keep 131.1
+ps of setup slack at the slow corner (to the ready register of command port
+0) and 37.6 ps of hold slack at the fast corner (to ``reset_sync_q[0]``);
+from ``reset_sync_q[0]`` 207.7 and 52.4 ps, and from ``reset_sync_q[1]``
+209.9 and 71.5 ps. Release 1.0 gave at least 119.6 ps of setup and 26.3 ps
+of hold on R04c, timed with the hand-off parasitics and not with this
+script.
 
 A reset clears the valid, dirty and LRU bits, the table entries and queue
 pointers, the request and fill state, the response buffers and the cycle
