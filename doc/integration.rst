@@ -3,21 +3,22 @@ Menton-FSC integration notes
 
 Menton-FSC is delivered as a flat hard block in ASAP7, a die of 265.41 x
 166.86 um with 20 register-file macros, synthesized to 86,680 cells for run
-R04c.
+R05.
 It has one clock, ``clk``, at 900 MHz in function and 100 MHz in scan shift,
 one synchronous reset and two supply nets. Every signal port is registered
 inside the block. The ports, commands and registers are specified in the
 *Menton-FSC interface*, and this guide gives what you need to place, clock,
 power and test the block in the chip. Each figure names the run that made it:
-R04c is the base revision's layout, and E03 the saturating revision made from
-it by an ECO. The release run RL1 rebuilt both and signed them off; the
-port slacks in the hand-off constraints' own timing are still those of R03,
-the signed-off base layout before R04c, where the notes say so.
+R05 is the base revision's layout, and E04 the saturating revision made from
+it by a metal-only ECO. The release run RL2 rebuilt both from a clean
+clone and signed them off; the sign-off's figures here are RL2's.
+The port slacks in the hand-off constraints' own timing are those of R03, an
+earlier signed-off base layout, where the notes say so.
 
 ``make handoff`` writes the views of both revisions, with the same file names,
 into ``handoff/`` beside each layout's final database: the base revision's
-(R04c) in ``build/r04c/layout/handoff/`` and the saturating revision's (E03)
-in ``build/eco/layout/handoff/``.
+(R05) in ``build/layout/handoff/`` and the saturating revision's (E04) in
+``build/eco/metal/handoff/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -43,8 +44,8 @@ in ``build/eco/layout/handoff/``.
    * - ``menton_fsc_slow.spef``, ``menton_fsc_fast.spef``
      - Parasitics extracted from the final database in each corner's
        session. The kit has one set of extraction rules, so both carry the
-       same capacitance on every net; on R04c twelve nets have one node more
-       in the fast file
+       same capacitance on every net; on R05 and on E04 ten nets have one
+       node more in the fast file
    * - ``menton_fsc.gds``
      - Layout, with the register-file macros as empty cells
 
@@ -60,10 +61,10 @@ edges and on M5 on the north and south edges. Within a port the bits follow
 no fixed order, so take each pin from the LEF.
 
 The table gives the stretch of the edge that each group may take and where
-its pins lie in run R04c's routed layout, in um from the south-west corner of
+its pins lie in run R05's routed layout, in um from the south-west corner of
 the die.
 
-.. list-table:: Signal pins (run R04c)
+.. list-table:: Signal pins (run R05)
    :header-rows: 1
 
    * - Ports
@@ -132,10 +133,11 @@ the die.
      - x 4.00 + 16.09 i to 20.09 + 16.09 i
      - see `Scan`_
 
-The two revisions have the same pins. E03's abstract is the same file as
-R04c's, byte for byte, and the two hand-off netlists declare the same 45
-ports (1,292 bits) in the same order, each matching a pin of the abstract in
-name and direction. The supply pins are described in `Power`_.
+The two revisions have the same pins. E04's abstract has every pin, supply
+strap and obstruction of R05's, and differs from it only in listing the two
+supply pins first. The two hand-off netlists declare the same 45 ports (1,292
+bits) in the same order, each matching a pin of the abstract in name and
+direction. The supply pins are described in `Power`_.
 
 
 Clock and port timing
@@ -144,34 +146,37 @@ Clock and port timing
 ``clk`` enters at the south edge and feeds one clock tree inside the block.
 The registers see it well after the pin, and the port budgets count from
 their mean clock arrival, not from the pin. The table gives the tree of run
-R04c after routing, timed with the sign-off's 5% derates, each arrival the
+R05 after routing, timed with the sign-off's 5% derates, each arrival the
 mean of its early and late values.
 
-.. list-table:: Clock arrival after the pin (run R04c, routed)
+.. list-table:: Clock arrival after the pin (run R05, routed)
    :header-rows: 1
 
    * - Sinks
      - Slow corner
      - Fast corner
    * - Registers (32,514), earliest to latest
-     - 301.3 to 332.6 ps
-     - 182.5 to 207.1 ps
+     - 320.4 to 349.3 ps
+     - 193.1 to 220.1 ps
    * - Registers, mean
-     - 315.4 ps
-     - 194.0 ps
+     - 333.9 ps
+     - 206.8 ps
    * - Registers, spread
-     - 31.3 ps
-     - 24.6 ps
+     - 28.9 ps
+     - 27.0 ps
    * - Port registers (1,654), largest offset from the mean
-     - 13.1 ps
-     - 8.5 ps
+     - 11.2 ps
+     - 9.5 ps
    * - Register-file clock pins (40), earliest to latest
-     - 239.5 to 258.9 ps
-     - 147.5 to 157.0 ps
+     - 252.1 to 273.0 ps
+     - 156.2 to 170.1 ps
 
-E03 keeps this tree. Its own report after the ECO gives a mean of 315.6 and
-194.1 ps, a spread of 31.7 and 24.6 ps, and port registers within 14.5 and
-8.5 ps of the mean, at the slow and fast corners.
+E04 keeps this tree, cell for cell and wire for wire. Some of the nets that
+it routes again run beside the tree's wires and add to their capacitance (on
+the root net, from 30.3 to 32.9 fF in the hand-off extraction), so its
+registers see the clock a little later. Its own report after the ECO gives a
+mean of 337.0 and 208.9 ps, a spread of 30.7 and 27.3 ps, and port registers
+within 11.9 and 10.1 ps of the mean, at the slow and fast corners.
 
 The external delays of the specification are the time that your side of each
 port may take, counted from the block's mean register clock arrival. The
@@ -179,23 +184,24 @@ block keeps the specification's clock uncertainty (33 ps for setup, 8 ps for
 hold) and its 5% derates within its own part. You therefore clock the
 registers that talk to the block at that mean arrival, so the block's
 ``clk`` pin must get its edge earlier than they do by the tree's insertion
-delay, about 315 ps at the slow corner and 194 ps at the fast one (R04c and
-E03). Every picosecond by which your registers' clock departs from the
-block's mean arrival comes off the setup budget of the ports in one direction
-and off the hold budget of the ports in the other. If you clock your
-registers together with the block's pin instead, an input changes about 180
-ps (fast corner, R04c and E03) before the block's registers take it, and
-only your own path delay holds it.
+delay, about 334 ps at the slow corner and 207 ps at the fast one in R05,
+and 337 ps and 209 ps in E04. Every picosecond by which your registers' clock
+departs from the block's mean arrival comes off the setup budget of the ports
+in one direction and off the hold budget of the ports in the other. If you
+clock your registers together with the block's pin instead, an input changes
+about 192 ps in R05 and 194 ps in E04 (fast corner) before the block's
+registers take it, and only your own path delay holds it.
 
 The hand-off constraints give every port delay as a number against the clock
 edge at the ``clk`` pin, one file for each mode and corner. Each is the
 budget moved by the clock arrival at the register nearest the mean, as the
 block's sign-off times it with its derates. Each file names that register in
-its header. In run R04c its clock arrives at 292.22 ps early and 338.57 ps
-late at the slow corner, and at 180.06 ps and 207.85 ps at the fast one. In
-E03 it arrives at 291.21 ps and 339.87 ps, and at 180.03 ps and 208.06 ps. A
-``-max`` delay moves by the late arrival and a ``-min`` delay by the early
-one, added for an input and taken off for an output. The numbers hold only
+its header. In run R05 its clock arrives at 307.90 ps early and 359.85 ps
+late at the slow corner, and at 191.69 ps and 221.87 ps at the fast one.
+E04's files name registers of their own, whose clocks arrive at 312.35 ps
+and 361.63 ps, and at 193.77 ps and 224.01 ps. A ``-max`` delay moves by the
+late arrival and a ``-min`` delay by the early one, added for an input and
+taken off for an output. The numbers hold only
 with the block's clock propagated through its tree, which the files set.
 
 .. list-table:: Port budgets and hand-off delays in function (ps)
@@ -203,55 +209,55 @@ with the block's clock propagated through its tree, which the files set.
 
    * - Ports
      - External delay
-     - Slow corner, max and min (R04c)
-     - Fast corner, max and min (R04c)
+     - Slow corner, max and min (R05)
+     - Fast corner, max and min (R05)
      - Setup slack, slow corner (R03)
      - Hold slack, fast corner (R03)
    * - ``cmdN_valid``, ``cmdN_data``
      - 440
-     - 778.57, 292.22
-     - 647.85, 180.06
+     - 799.85, 307.90
+     - 661.87, 191.69
      - 69.53
      - 17.03
    * - ``cmdN_ready``
      - 440
-     - 101.43, -292.22
-     - 232.15, -180.06
+     - 80.15, -307.90
+     - 218.13, -191.69
      - 444.56
      - 58.00
    * - ``rspN_*``
      - 500
-     - 161.43, -292.22
-     - 292.15, -180.06
+     - 140.15, -307.90
+     - 278.13, -191.69
      - 289.76
      - 46.98
    * - ``mem_fill_*`` in, ``mem_req_ready``
      - 600
-     - 938.57, 292.22
-     - 807.85, 180.06
+     - 959.85, 307.90
+     - 821.87, 191.69
      - 52.44
      - 18.51
    * - ``mem_req_*`` out, ``mem_fill_ready``
      - 600
-     - 261.43, -292.22
-     - 392.15, -180.06
+     - 240.15, -307.90
+     - 378.13, -191.69
      - 222.86
      - 52.60
    * - ``rst_n``, ``scan_in``
      - 555.5 (half the period)
-     - 894.07, 292.22
-     - 763.35, 180.06
+     - 915.35, 307.90
+     - 777.37, 191.69
      - 161.62
      - 17.20
    * - ``scan_out``
      - 555.5 (half the period)
-     - 216.93, -292.22
-     - 347.65, -180.06
+     - 195.65, -307.90
+     - 333.63, -191.69
      - 319.55
      - 46.61
 
-Apart from their headers, E03's files differ from R04c's only in these
-delays, by at most 1.30 ps (the ``-max`` delays at the slow corner), so take
+Apart from their headers, E04's files differ from R05's only in these
+delays, by at most 4.45 ps (the ``-min`` delays at the slow corner), so take
 the numbers from the files of the revision that you place.
 
 The slacks are still run R03's, the worst of each group with R03's hand-off
@@ -276,10 +282,10 @@ Power
 
 The block's supply pins are its M9 straps, vertical, 1.6 um wide and running
 from y 1.07 to 165.79 um (the easternmost VSS strap to 165.88 um). In run
-R04c there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
+R05 there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
 0 to 24) and 24 VDD straps at x = 5.68 + 10.8 k um (k = 0 to 23), so each
-VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E03
-has the same abstract.
+VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E04's
+abstract has the same straps.
 
 Your grid joins the straps from the Pad layer through V9. Run Pad straps of
 both nets across the block, and place V9 cuts wherever a Pad strap crosses an
@@ -290,7 +296,7 @@ is obstructed, and your grid runs no M9 there. V9 and Pad carry no
 obstruction.
 
 Below the pins, the block's grid carries the supply down to the rails. In
-R04c each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
+R05 each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
 14 under the northernmost VSS strap of M8).
 
 .. list-table:: Block grid
@@ -328,12 +334,14 @@ R04c each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
 The block's share of the static drop is its drop from the M9 straps to the
 cells, with every strap held at the supply along its whole length. Whatever
 your grid loses on the way to the straps adds to it, so join every strap of
-both nets, as often along its length as your grid allows. The release
-run's sign-off of the base revision (RL1, the layout of R04c) gave 1.86% of
-the supply on VDD and 1.77% on VSS, both at a tag macro, against the
+both nets, as often along its length as your grid allows. RL2's sign-off of
+the base revision (R05) gave 1.86% of the supply on VDD, at the tag macro of
+bank 1, and 1.77% on VSS, at the tag macro of bank 3, against the
 specification's 2% for each rail. It was computed at the typical corner on
-the workload's activity, at which the block drew 165.4 mW. The saturating
-revision's sign-off in the same run gave 1.86% and 1.77% at 165.5 mW.
+the workload's activity, at which the block drew 165.2 mW. The saturating
+revision's sign-off in the same run (E04) gave 1.86% and 1.77% at
+165.3 mW. Release 1.0 (RL1, on R04c and E03) gave 1.86% and 1.77% at
+165.4 and 165.5 mW.
 
 
 Reset
@@ -342,7 +350,7 @@ Reset
 ``rst_n`` is synchronous and active low, and must be held low for at least
 three cycles of ``clk``. It is timed as a synchronous input, with half the
 period as its external delay, so drive it from a register on ``clk``. Inside,
-it is retimed by two registers, in R04c and E03 the first in the south strip
+it is retimed by two registers, in R05 and E04 the first in the south strip
 and the second 30.5 um above the south edge. Every ``cmdN_ready``,
 ``mem_fill_ready`` and ``mem_req_valid`` goes low from the first of them, one
 edge before the reset reaches the logic, so no port takes a transfer while the
@@ -366,7 +374,7 @@ chains. The flip-flops are split from west to east into 16 slices of equal
 count, one chain each, and each chain has its two pins in its own sixteenth
 of the south edge, chain 0 at the west end.
 
-.. list-table:: Scan chains (run R04c)
+.. list-table:: Scan chains (run R05)
    :header-rows: 1
 
    * - Chain
@@ -448,11 +456,11 @@ every flip-flop, the valid bits included, in an arbitrary state, so you must
 reset the block before it serves commands again.
 
 ``scan_en`` drives the scan enables and the clock gates' test enables through
-a buffer tree of its own, 32,879 pins in run R04c. Both modes hold ``scan_en``
-constant, so neither times a change of it. With ``scan_en`` set free in the
-shift constraints, its change reached the last of those pins 930 ps after
-the edge at the ``clk`` pin in run R03 (slow corner), so a change one shift
-cycle ahead of the edge that must see it keeps more than 9 ns in hand.
+a buffer tree of its own, 32,879 pins in runs R05 and E04. Both modes hold
+``scan_en`` constant, so neither times a change of it. With ``scan_en`` set
+free in the shift constraints, its change reached the last of those pins 930
+ps after the edge at the ``clk`` pin in run R03 (slow corner), so a change one
+shift cycle ahead of the edge that must see it keeps more than 9 ns in hand.
 
 
 Register-file timing views
@@ -468,8 +476,9 @@ rest on these views:
   and in both timing views, among them the tag stage's paths from the
   macros' 218 ps clock-to-output;
 - the lead of the macros' clock pins over the registers that drive their
-  inputs, on which hold at their inputs relies (R04c: 35.3 to 47.5 ps at the
-  fast corner, 51.0 to 81.6 ps at the slow one);
+  inputs, on which hold at their inputs relies (R05: 34.0 to 48.9 ps at the
+  fast corner, 55.3 to 80.8 ps at the slow one, and E04: 33.2 to 49.4 ps and
+  55.6 to 82.1 ps);
 - the macros' power (2 mW for each data macro and 1 mW for each tag macro, by
   the specification) in the power and the static drop.
 
@@ -509,16 +518,22 @@ status bit 3 that its counter has stopped. The ``ID`` register reads the same
 in both, so software cannot tell them apart, and you must record which one
 each instance is.
 
-The saturating revision (run E03) is built by an ECO from the base's routed
-database (run R04c), which changes ``fsc_alu`` only, with the clock tree, the
-macros and the pins left as they are. It may add at most 300 cells and move at
-most 1% of the instances. E03 adds 16 cells, moves 416 of R04c's 116,569
-instances (0.36%), which are the spare cells beside the ALUs that it uses, and
-routes 1,012 nets again. On the layout's own extraction it has 46.4 ps of
-setup slack at the slow corner and 7.5 ps of hold slack at the fast one. Both
-revisions are signed off to the same targets in the release run RL1: the
-sign-off gave the base +47.4 ps of setup and +7.1 ps of hold, and the
-saturating revision +48.5 ps and +7.1 ps.
+The saturating revision (run E04) is made by a metal-only ECO on the base's
+routed database (run R05), which changes ``fsc_alu`` only, with the clock
+tree, the macros and the pins left as they are. It may add at most 300 cells
+and move at most 1% of the instances. E04 adds, removes, moves and resizes no
+cell. It connects 432 of the spare cells that R05 placed for it beside the
+ALUs' registers, routes 432 new nets and changes the wiring of 1,462 of R05's
+nets. On the layout's own extraction it has 39.7 ps of setup slack at the
+slow corner and 7.3 ps of hold slack at the fast one. Both revisions are signed off to the
+same targets in the release run RL2, whose sign-off gave the base (R05)
++71.9 ps of setup at the slow corner and +7.5 ps of hold at the fast one,
+and the saturating revision (E04) +53.1 ps and +7.4 ps. In release
+1.0 (run RL1) the sign-off gave the base (R04c) +47.4 ps and +7.1 ps, and the
+full-layer revision (E03) +48.5 ps and +7.1 ps.
 
-Both revisions share the abstract, but take every other view of an instance
-from its own revision's folder.
+Both revisions are cut from the same base wafers. They share the base-layer
+masks (all front-end layers, V0 and M1) and the top ones (V7 to M9), and
+differ on M2 to M7 and V1 to V6. The saturating revision's views are in
+``build/eco/metal/handoff/``. Both revisions share the abstract, but take
+every other view of an instance from its own revision's folder.

@@ -227,6 +227,32 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - +40.7 (into ``t_refill_q`` +77.7)
      - +174.3
+   * - `RL2 <rl2_release.rst>`_
+     - ea03c2f
+     - release run of release 1.1: ``make signoff`` from a clean clone, the
+       base (R05) and its metal-only revision (E04) rebuilt to GDS and
+       signed off, and the own checks on each
+     - 86,660 synthesized; the revision adds none
+     - base +71.9, revision +53.1 (sign-off)
+     - 0
+     - base +7.5, revision +7.4 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +192.3, revision +40.7
+     - +174.3
+   * - `RL2, release bars <rl2_release.rst>`_
+     - efea29c
+     - ``signoff run --release`` on RL2's builds, each revision in turn
+     - as RL2
+     - running when this table was written
+     - 0
+     -
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - as RL2
+     - as RL2
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.
