@@ -245,7 +245,7 @@ unless marked. Records of the runs are beside this file.
      - efea29c
      - ``signoff run --release`` on RL2's builds, each revision in turn
      - as RL2
-     - running when this table was written
+     - revision SIGNOFF PASS (base: see the record)
      - 0
      -
      - 0

@@ -207,5 +207,31 @@ The commits from ea03c2f to efea29c change no input of the builds: they add
 the reset paths' report and its make rule, the units' picture of R05, the
 plan's reset figures, and RL2's record in ``runs/signoff.csv``.
 
-The saturating revision's release bars started at 15:35 and the base's follow
-it; their verdicts are added here when they end.
+The saturating revision's bars ran first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict, as printed
+     - Run time
+   * - Saturating
+     - ``SIGNOFF PASS menton_fsc_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+     - 87 min
+   * - Base
+     - not finished when this record was written
+     - started after the revision's
+
+The revision printed the same figures line as in RL2, to the last digit; its
+``record`` check passed with each of the 15 recorded figures equal to RL2's
+record (the command allows 2% of each, and 2% of the period for the
+slacks), and its ``frozen`` check and cell goals gave the
+same items as in RL2. The checks that stayed not applicable, with the
+command's reasons:
+
+- ``frozen`` (base only): the configuration freezes nothing;
+- ``antenna``: the kit has no antenna rules;
+- ``rebuilt``: no committed view is listed to compare with a rebuilt one;
+- ``levels``: no macro is a hardened block with a GDS and no netlist;
+- ``faults``: the configurations list no fault of the project's own.
