@@ -245,7 +245,7 @@ unless marked. Records of the runs are beside this file.
      - efea29c
      - ``signoff run --release`` on RL2's builds, each revision in turn
      - as RL2
-     - revision SIGNOFF PASS (base: see the record)
+     - base +71.9, revision +53.1 (sign-off); SIGNOFF PASS for both
      - 0
      -
      - 0

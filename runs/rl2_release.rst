@@ -207,7 +207,7 @@ The commits from ea03c2f to efea29c change no input of the builds: they add
 the reset paths' report and its make rule, the units' picture of R05, the
 plan's reset figures, and RL2's record in ``runs/signoff.csv``.
 
-The saturating revision's bars ran first:
+The saturating revision's bars ran first, then the base's:
 
 .. list-table::
    :header-rows: 1
@@ -220,15 +220,16 @@ The saturating revision's bars ran first:
        rebuilt, levels, faults``
      - 87 min
    * - Base
-     - not finished when this record was written
-     - started after the revision's
+     - ``SIGNOFF PASS menton_fsc: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+     - 67 min
 
-The revision printed the same figures line as in RL2, to the last digit; its
+Each printed the same figures line as in RL2, to the last digit; each
 ``record`` check passed with each of the 15 recorded figures equal to RL2's
 record (the command allows 2% of each, and 2% of the period for the
-slacks), and its ``frozen`` check and cell goals gave the
-same items as in RL2. The checks that stayed not applicable, with the
-command's reasons:
+slacks), and the revision's ``frozen`` check and cell goals gave the same
+items as in RL2. The ``lock`` check passed on both. The checks that stayed
+not applicable, with the command's reasons:
 
 - ``frozen`` (base only): the configuration freezes nothing;
 - ``antenna``: the kit has no antenna rules;
