@@ -1,6 +1,6 @@
 --- a/rtl/fsc_alu.v
 +++ b/rtl/fsc_alu.v
-@@ -70,6 +70,8 @@
+@@ -72,6 +72,8 @@
      wire        conform;
      wire [31:0] tokens_next;
      wire [63:0] result;
@@ -9,7 +9,7 @@
      wire        lookup_clock;
      wire        execute_clock;
  
-@@ -101,12 +103,12 @@
+@@ -110,12 +112,12 @@
      assign elapsed = lookup_way ? way_elapsed[1] : way_elapsed[0];
  
      // Meter refill and burst margin, ahead of the loop
@@ -27,7 +27,7 @@
      assign refill_after_saturation = (now + 32'd1) >> lookup_operand[51:48];
      assign burst_left = {1'b0, lookup_operand[47:16]} - {17'd0, lookup_operand[15:0]};
  
-@@ -137,8 +139,8 @@
+@@ -145,8 +147,8 @@
  
      // Add and byte add
      assign addend = t_byte_q ? {10'd0, t_operand_q} : {{10{t_operand_q[53]}}, t_operand_q};
@@ -38,9 +38,9 @@
      assign {add_carry, sum} = {1'b0, old_word} + {1'b0, addend};
  
      // Masked write
-@@ -163,6 +165,11 @@
+@@ -171,6 +173,11 @@
      // Result select
-     assign result = ({64{t_pass_q}} & old_word) | ({64{t_add_q}} & sum) | ({64{t_meter_q}} & {tokens_next, t_now_q}) | ({64{t_mask_write_q}} & merged);
+     assign result = ({64{t_pass_q}} & old_word) | ({64{t_add_q}} & sum) | ({64{t_meter_q}} & {tokens_next, stamp_sum}) | ({64{t_mask_write_q}} & merged);
  
 +    // Saturate a byte add at all ones where its 64-bit sum carries out. A
 +    // byte add's addend is below 2^54, so the carry is the overflow.
@@ -50,7 +50,7 @@
      fsc_clock_gate u_execute_gate (
          .clk         (clk),
          .enable      (execute_load | ~rst_n),
-@@ -170,11 +177,11 @@
+@@ -178,11 +185,11 @@
          .gated_clk   (execute_clock)
      );
  

@@ -148,7 +148,7 @@ package fsc_reference;
         if (available > {1'b0, burst}) available = {1'b0, burst};
         conform = available >= {17'd0, length};
         remaining = conform ? available - {17'd0, length} : available;
-        result = {remaining[31:0], now};
+        result = {remaining[31:0], stamp + (refill << shift)};
       end
       OP_WRITE: begin
         result = word;
@@ -309,7 +309,7 @@ package fsc_reference;
       return status[STATUS_HIT];
     endfunction
 
-    function bit [31:0] now();
+    function bit [31:0] stamp();
       return data[31:0];
     endfunction
 
@@ -326,7 +326,7 @@ package fsc_reference;
     int        index[4];
     int        path[$];
     bit        metered;
-    bit [31:0] last_now;
+    longint    last_now;
 
     function chain_state copy();
       chain_state other = new();
@@ -347,7 +347,7 @@ package fsc_reference;
     int         history_ids[$];
     bit [63:0]  history_values[$];
     bit         metered;
-    bit [31:0]  last_now;
+    longint     last_now;
     longint     created;
 
     function new(bit [63:0] value);
@@ -608,7 +608,7 @@ package fsc_reference;
         fail($sformatf("meter verdict set at cycle %0d for a %s: %s", record.answered_at,
                        opcode_name(record.command.opcode), record.describe()));
 
-      // Meter time lies between the tag stages of arrival and answer
+      // Meter stamp within one token's worth of a tag stage between arrival and answer
       if (record.command.opcode == OP_METER) check_meter_time(record);
 
       // The first replayed response of a line ends its fill's window
@@ -642,15 +642,38 @@ package fsc_reference;
       return 0;
     endfunction
 
+    // Block times of the tag stages between a meter's arrival and its answer
+    function longint meter_earliest(command_record record);
+      return record.taken + TAG_STAGE - epoch_start;
+    endfunction
+
+    function longint meter_latest(command_record record);
+      return record.answered_at - (HIT_LATENCY - TAG_STAGE) - epoch_start;
+    endfunction
+
+    // First block time after a given one that lies within the meter's tag stages and within
+    // one token's worth of cycles from its new stamp, or -1. Every such time gives the same
+    // word and verdict.
+    function longint meter_time(command_record record, longint after);
+      longint first, latest, span;
+      bit [31:0] offset;
+      first = meter_earliest(record);
+      latest = meter_latest(record);
+      span = longint'(1) << record.command.operand[51:48];
+      first = after >= first ? after + 1 : first;
+      offset = 32'(first) - record.stamp();
+      first = {32'd0, offset} >= span ? first + (longint'(1) << 32) - {32'd0, offset} : first;
+      return first <= latest ? first : -1;
+    endfunction
+
     function void check_meter_time(command_record record);
-      longint earliest, latest, now;
-      earliest = record.taken + TAG_STAGE - epoch_start;
-      latest = record.answered_at - (HIT_LATENCY - TAG_STAGE) - epoch_start;
-      now = longint'(record.now());
+      bit [31:0] last_stamp_time;
       meter_checks++;
-      if (now < earliest || now > latest)
-        fail($sformatf("meter time %0d at cycle %0d outside its tag stages %0d to %0d: %s",
-                       now, record.answered_at, earliest, latest, record.describe()));
+      last_stamp_time = record.stamp() + ((32'd1 << record.command.operand[51:48]) - 32'd1);
+      if (meter_time(record, -1) < 0)
+        fail($sformatf("meter stamp %0d at cycle %0d needs a tag stage at block time %0d to %0d, expected one at %0d to %0d: %s",
+                       record.stamp(), record.answered_at, record.stamp(), last_stamp_time,
+                       meter_earliest(record), meter_latest(record), record.describe()));
     endfunction
 
     // A hit needs its line filled and kept, a miss needs a fill of its line near it
@@ -707,6 +730,7 @@ package fsc_reference;
       command_record record;
       bit [63:0] expected;
       bit conform;
+      longint now;
       int id;
       next = null;
       if (state.index[port] >= chain.pending[port].size()) return 0;
@@ -723,11 +747,11 @@ package fsc_reference;
         end
       end
 
-      // Meter times rise along the order
-      if (record.command.opcode == OP_METER && state.metered && $signed(record.now() - state.last_now) <= 0)
-        return 0;
+      // Tag stages of the meters on a word rise along the order
+      now = record.command.opcode == OP_METER ? meter_time(record, state.metered ? state.last_now : -1) : 0;
+      if (now < 0) return 0;
 
-      expected = apply_command(record.command, state.value, record.now(), conform);
+      expected = apply_command(record.command, state.value, 32'(now), conform);
       if (expected !== record.data || conform !== record.status[STATUS_CONFORM]
           || overflows(record.command, state.value) !== record.status[STATUS_OVERFLOW])
         return 0;
@@ -737,7 +761,7 @@ package fsc_reference;
       next.path.push_back(id);
       if (record.command.opcode == OP_METER) begin
         next.metered = 1;
-        next.last_now = record.now();
+        next.last_now = now;
       end
       return 1;
     endfunction
@@ -863,10 +887,23 @@ package fsc_reference;
           command_record record = commands[chain.pending[port][stuck.index[port]]];
           bit [63:0] expected;
           bit conform;
-          expected = apply_command(record.command, stuck.value, record.now(), conform);
-          fail($sformatf("response at cycle %0d: expected data %016h conform %b overflow %b, seen data %016h status %b: %s (word before it %016h)",
-                         record.answered_at, expected, conform, overflows(record.command, stuck.value), record.data,
-                         record.status, record.describe(), stuck.value));
+          longint now, first, after;
+          bit meter;
+          string timing;
+
+          // Show a meter at the first tag stage that its stamp allows, or else at the first left to it
+          meter = record.command.opcode == OP_METER;
+          after = stuck.metered ? stuck.last_now : -1;
+          first = meter_earliest(record);
+          first = after >= first ? after + 1 : first;
+          now = meter_time(record, after);
+          now = !meter ? 0 : (now < 0 ? first : now);
+          timing = !meter ? "" : $sformatf(" at block time %0d (tag stages %0d to %0d, the last meter on the word at %0d)",
+                                           now, meter_earliest(record), meter_latest(record), after);
+          expected = apply_command(record.command, stuck.value, 32'(now), conform);
+          fail($sformatf("response at cycle %0d: expected data %016h conform %b overflow %b%s, seen data %016h status %b: %s (word before it %016h)",
+                         record.answered_at, expected, conform, overflows(record.command, stuck.value), timing,
+                         record.data, record.status, record.describe(), stuck.value));
           return;
         end
       end

@@ -31,7 +31,6 @@ module fsc_alu (
     reg  [63:0] t_word_q;
     reg  [53:0] t_operand_q;
     reg  [31:0] t_refill_q;
-    reg  [31:0] t_now_q;
     reg         t_forward_q;
     reg         t_pass_q;
     reg         t_add_q;
@@ -48,6 +47,9 @@ module fsc_alu (
     wire [63:0] lookup_word;
     wire        forward_match;
     (* keep *) wire forward_hit;
+    wire [31:0] credit;
+    wire [31:0] stamp_addend;
+    wire [31:0] stamp_sum;
     wire [31:0] forward_stamp;
     wire [31:0] elapsed_forward;
     wire [31:0] elapsed;
@@ -76,11 +78,18 @@ module fsc_alu (
     genvar way;
     genvar byte_index;
 
-    // Stamp that the command now in the execute stage will leave. An add
-    // carries into the stamp field, so its stamp is summed here from registers.
-    // The saturating revision leaves this stamp as it is: a saturated word's
-    // stamp is all ones, and its refill is chosen after the shift below.
-    assign forward_stamp = t_meter_q ? t_now_q : (t_add_q ? (old_word[31:0] + t_operand_q[31:0]) : (t_mask_write_q ? merged[31:0] : old_word[31:0]));
+    // Stamp that the command now in the execute stage will leave. A meter
+    // advances its stamp by the whole tokens' worth of cycles that it refilled,
+    // so the remainder counts towards the next meter. It is taken from
+    // t_refill_q, which the saturating revision corrects for a saturated
+    // word. An add carries into the stamp field. Both sums come from one
+    // adder here, beside the 64-bit sum. The saturating revision leaves this
+    // stamp as it is: a saturated word's stamp is all ones, and its refill is
+    // chosen after the shift below.
+    assign credit = t_refill_q << t_operand_q[51:48];
+    assign stamp_addend = t_meter_q ? credit : t_operand_q[31:0];
+    assign stamp_sum = old_word[31:0] + stamp_addend;
+    assign forward_stamp = (t_meter_q | t_add_q) ? stamp_sum : (t_mask_write_q ? merged[31:0] : old_word[31:0]);
     assign elapsed_forward = now - forward_stamp;
 
     // Old word and elapsed time for either way, so that the tag compare only picks one at the end
@@ -121,7 +130,6 @@ module fsc_alu (
         t_word_q <= lookup_word;
         t_operand_q <= lookup_operand;
         t_refill_q <= refill;
-        t_now_q <= now;
         t_forward_q <= forward_hit;
         t_pass_q <= (lookup_opcode == 3'd0) | lookup_config;
         t_add_q <= (lookup_opcode == 3'd1) | (lookup_opcode == 3'd2);
@@ -161,7 +169,7 @@ module fsc_alu (
     assign tokens_next = over ? (t_burst_covers_q ? t_burst_left_q : burst) : (fits ? after_length[31:0] : level);
 
     // Result select
-    assign result = ({64{t_pass_q}} & old_word) | ({64{t_add_q}} & sum) | ({64{t_meter_q}} & {tokens_next, t_now_q}) | ({64{t_mask_write_q}} & merged);
+    assign result = ({64{t_pass_q}} & old_word) | ({64{t_add_q}} & sum) | ({64{t_meter_q}} & {tokens_next, stamp_sum}) | ({64{t_mask_write_q}} & merged);
 
     fsc_clock_gate u_execute_gate (
         .clk         (clk),

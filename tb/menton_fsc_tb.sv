@@ -1069,6 +1069,151 @@ module menton_fsc_tb;
     $display("saturation: %0d results checked, %0d with status bit 3", saturation_checks, saturation_overflows);
   endtask
 
+  // Meter flows from one port at a fixed spacing, each from a full bucket on a resident line
+  typedef struct {
+    int spacing;
+    int shift;
+    int burst;
+    int length;
+    int count;
+    int ideal;
+  } meter_flow;
+
+  task automatic run_meter_rate();
+    meter_flow flows [$];
+    int failed = 0;
+    watchdog_cycles = cycle + 24000;
+    $display("meter_rate: %s revision", revision);
+
+    // Passes of an ideal bucket are fixed by the flow, whatever the block time of its first meter
+    flows.push_back('{spacing: 1, shift: 4, burst: 8, length: 1, count: 1520, ideal: 102});
+    flows.push_back('{spacing: 8, shift: 4, burst: 8, length: 1, count: 207, ideal: 111});
+    flows.push_back('{spacing: 15, shift: 4, burst: 4, length: 1, count: 120, ideal: 115});
+    flows.push_back('{spacing: 5, shift: 3, burst: 4, length: 1, count: 320, ideal: 203});
+    flows.push_back('{spacing: 40, shift: 6, burst: 2, length: 1, count: 60, ideal: 38});
+    flows.push_back('{spacing: 3, shift: 2, burst: 16, length: 1, count: 520, ideal: 405});
+    flows.push_back('{spacing: 10, shift: 4, burst: 8, length: 1, count: 170, ideal: 113});
+    flows.push_back('{spacing: 24, shift: 4, burst: 4, length: 2, count: 82, ideal: 62});
+    foreach (flows[f]) begin
+      bit ok;
+      meter_flow_case(f, flows[f], ok);
+      failed += !ok;
+    end
+    $display("meter_rate: %0d flows done at cycle %0d, %0d of them off their bucket", flows.size(), cycle, failed);
+  endtask
+
+  // Compare a flow with two buckets kept here. The first steps a cycle at a time with whole tokens
+  // and the cycles left over, as the block must. The second is ideal and gains 2^-shift of a token
+  // every cycle up to the burst. The first keeps its leftover cycles at the burst, so it may pass
+  // one packet more than the ideal.
+  function automatic bit flow_matches(meter_flow flow, command_item items [$], longint start);
+    bit [53:0] operand = meter_operand(4'(flow.shift), 32'(flow.burst), 16'(flow.length));
+    longint token_cycles = longint'(1) << flow.shift;
+    longint tokens = flow.burst;
+    longint leftover = 0;
+    longint time_now = 0;
+    longint ideal_level = longint'(flow.burst) << flow.shift;
+    longint ideal_cost = longint'(flow.length) << flow.shift;
+    longint previous = -1;
+    bit [63:0] model_word = {32'(flow.burst), 32'd0};
+    int passed = 0, model_passed = 0, ideal_passed = 0, wrong = 0;
+    string name = $sformatf("every %0d cycles, shift %0d, burst %0d, length %0d", flow.spacing, flow.shift,
+                            flow.burst, flow.length);
+    bit exact, near;
+
+    foreach (items[k]) begin
+      command_record record;
+      bit [31:0] now;
+      bit [63:0] expected, model_expected;
+      bit conform, model_conform, differs;
+      if (items[k].id < 0 || !board.commands[items[k].id].answered) begin
+        board.fail($sformatf("meter_rate: %s: meter %0d not answered", name, k));
+        return 0;
+      end
+      record = board.commands[items[k].id];
+      if (items[k].taken != start + k * flow.spacing)
+        board.fail($sformatf("stimulus of meter_rate: %s: meter %0d taken at cycle %0d, planned for %0d", name, k,
+                             items[k].taken, start + k * flow.spacing));
+      now = hit_now(items[k].taken);
+
+      // Whole tokens and leftover cycles, from stamp 0 with a full bucket
+      while (time_now < longint'(now)) begin
+        time_now++;
+        leftover++;
+        if (leftover == token_cycles) begin
+          leftover = 0;
+          if (tokens < flow.burst) tokens++;
+        end
+      end
+      conform = tokens >= flow.length;
+      if (conform) tokens -= flow.length;
+      expected = {32'(tokens), now - 32'(leftover)};
+
+      // Reference model along the same flow
+      model_expected = apply_command(command_t'(make_command(OP_METER, 0, 0, 0, operand)), model_word, now, model_conform);
+      model_word = model_expected;
+      model_passed += model_conform;
+      if (model_expected != expected || model_conform != conform)
+        board.fail($sformatf("meter_rate: %s: meter %0d at block time %0d: the model gives %016h conform %b, the bucket %016h conform %b",
+                             name, k, now, model_expected, model_conform, expected, conform));
+
+      // Ideal bucket, full at the first meter
+      if (previous >= 0) ideal_level += longint'(now) - previous;
+      if (ideal_level > (longint'(flow.burst) << flow.shift)) ideal_level = longint'(flow.burst) << flow.shift;
+      previous = longint'(now);
+      if (ideal_level >= ideal_cost) begin
+        ideal_level -= ideal_cost;
+        ideal_passed++;
+      end
+
+      // Response word and verdict
+      passed += record.status[STATUS_CONFORM];
+      differs = record.data != expected || record.status[STATUS_CONFORM] != conform;
+      wrong += differs;
+      if (differs && wrong <= 3)
+        board.fail($sformatf("meter_rate: %s: meter %0d at block time %0d: expected %016h conform %b, seen %016h conform %b: %s",
+                             name, k, now, expected, conform, record.data, record.status[STATUS_CONFORM],
+                             record.describe()));
+    end
+
+    // Pass counts
+    $display("meter_rate: %s: %0d of %0d conform, the model passes %0d, the ideal bucket %0d", name, passed,
+             items.size(), model_passed, ideal_passed);
+    if (ideal_passed != flow.ideal)
+      board.fail($sformatf("meter_rate: stimulus: %s: the ideal bucket passes %0d, planned %0d", name, ideal_passed,
+                           flow.ideal));
+    exact = passed == model_passed && wrong == 0;
+    near = passed <= ideal_passed + 1 && passed + 1 >= ideal_passed;
+    if (!exact)
+      board.fail($sformatf("meter_rate: %s: %0d of %0d conform, expected %0d as the model gives, %0d responses differ",
+                           name, passed, items.size(), model_passed, wrong));
+    if (!near)
+      board.fail($sformatf("meter_rate: %s: %0d of %0d conform, expected %0d within one as the ideal bucket passes",
+                           name, passed, items.size(), ideal_passed));
+    return exact && near;
+  endfunction
+
+  task automatic meter_flow_case(int index, meter_flow flow, output bit ok);
+    int port = index % 4;
+    bit [27:0] line = fresh(index % 4, 9);
+    bit [2:0] word = 3'(2 + index % 6);
+    bit [53:0] operand = meter_operand(4'(flow.shift), 32'(flow.burst), 16'(flow.length));
+    command_item items [$];
+    longint start;
+
+    // Full bucket with stamp 0 on a resident line
+    load_line(line, port);
+    set_word(port, line, word, {32'(flow.burst), 32'd0}, soon(2));
+    wait_answered("meter_rate word set");
+
+    // Meters from one port at the flow's spacing
+    start = soon(4);
+    for (int k = 0; k < flow.count; k++)
+      items.push_back(issue(port, OP_METER, line, word, operand, start + k * flow.spacing, 1, HIT_LATENCY));
+    wait_answered("meter_rate flow", flow.count * flow.spacing + 500);
+    ok = flow_matches(flow, items, start);
+  endtask
+
   // Pending lines, full queues and tables, waits for a way, and replays to one port (R3, R4)
   task automatic run_pending();
     bit [27:0] x, y, h, other, busy;
@@ -2644,6 +2789,8 @@ module menton_fsc_tb;
         run_forward();
         wait_quiet("forward part");
         run_saturation();
+        wait_quiet("saturation part");
+        run_meter_rate();
       end
       "pending":  run_pending();
       "config":   run_config();
@@ -2657,6 +2804,7 @@ module menton_fsc_tb;
       "held_replay": run_held_replay();
       "replay_turns": run_replay_turns();
       "saturation": run_saturation();
+      "meter_rate": run_meter_rate();
       default:    board.fail($sformatf("unknown test %s", test_name));
     endcase
 
