@@ -106,18 +106,38 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Move the logic that feeds only a kept net beside the register that the
+# Move the logic that feeds only a kept net beside the registers that the
 # saturating revision feeds from it: each bit of refill_after_saturation to
-# its t_refill_q bit, add_carry to t_byte_q. The base reads these nets
-# nowhere, so the placer leaves their cones by their inputs, 10 to 20 um
+# its t_refill_q bit, add_carry midway between the fwd_word_q and t_refill_q
+# registers, whose flag and refill choice it drives. The base reads these
+# nets nowhere, so the placer leaves their cones by their inputs, 10 to 20 um
 # from those registers and across the tag macro from them.
+proc mean_location {locations} {
+  set x 0
+  set y 0
+  foreach location $locations {
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
+}
 set kept_targets [dict create]
 set kept_registers [dict create]
+set saturation_registers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_bank_(\d)[./]u_alu[./](t_refill_q\\?\[(\d+)\\?\]|t_byte_q)} [$inst getName] -> bank register bit]} {
-    set key [expr {$register eq "t_byte_q" ? "$bank carry" : "$bank $bit"}]
-    dict set kept_registers $key [$inst getLocation]
+  if {[regexp {^u_bank_(\d)[./]u_alu[./](t_refill_q|fwd_word_q)\\?\[(\d+)\\?\]} [$inst getName] -> bank register bit]
+      && [[$inst getMaster] isSequential]} {
+    if {$register eq "t_refill_q"} {
+      dict set kept_registers "$bank $bit" [$inst getLocation]
+    }
+    dict lappend saturation_registers $bank [$inst getLocation]
   }
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+  if {![dict exists $saturation_registers $bank] || [llength [dict get $saturation_registers $bank]] != 96} {
+    error "bank $bank: the fwd_word_q and t_refill_q registers are not the 96 expected"
+  }
+  dict set kept_registers "$bank carry" [mean_location [dict get $saturation_registers $bank]]
 }
 foreach net [$block getNets] {
   if {[regexp {^u_bank_(\d)[./]u_alu[./](add_carry|refill_after_saturation\\?\[(\d+)\\?\])$} [$net getName] -> bank kind bit]} {
@@ -219,46 +239,30 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # metal-only change joins them to, so that its new nets stay short: an OR
 # beside each fwd_word_q bit, an AO22 beside each t_refill_q bit, a buffer
 # amid each group of 16 result bits (the flag) and two amid each group of 16
-# refill bits (the choice and its complement), and the rest on a grid at
-# t_byte_q, beside the add_carry cone. Their inputs are tied low, a tie cell
-# for every few spares of one kind in order of place, and repairs leave them
-# alone.
+# refill bits (the choice and its complement), and the rest on a grid beside
+# the add_carry cone, midway between the result and refill registers. Their
+# inputs are tied low, a tie cell for every few spares of one kind in order
+# of place, and repairs leave them alone.
 set db [ord::get_db]
 set spare_count 0
-proc mean_location {locations} {
-  set x 0
-  set y 0
-  foreach location $locations {
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
-  }
-  return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
-}
 for {set bank 0} {$bank < 4} {incr bank} {
   set results [dict create]
   set refills [dict create]
-  set byte_location ""
   foreach inst [$block getInsts] {
-    if {![regexp {^u_bank_(\d)[./]u_alu[./](fwd_word_q|t_refill_q|t_byte_q)(\\?\[(\d+)\\?\])?} [$inst getName] \
-        -> inst_bank register - bit] || $inst_bank != $bank || ![[$inst getMaster] isSequential]} {
+    if {![regexp {^u_bank_(\d)[./]u_alu[./](fwd_word_q|t_refill_q)\\?\[(\d+)\\?\]} [$inst getName] \
+        -> inst_bank register bit] || $inst_bank != $bank || ![[$inst getMaster] isSequential]} {
       continue
     }
-    switch -- $register {
-      fwd_word_q {
-        dict set results $bit [$inst getLocation]
-      }
-      t_refill_q {
-        dict set refills $bit [$inst getLocation]
-      }
-      t_byte_q {
-        set byte_location [$inst getLocation]
-      }
+    if {$register eq "fwd_word_q"} {
+      dict set results $bit [$inst getLocation]
+    } else {
+      dict set refills $bit [$inst getLocation]
     }
   }
-  if {[dict size $results] != 64 || [dict size $refills] != 32 || $byte_location eq ""} {
-    error "bank $bank has [dict size $results] forwarding and [dict size $refills] refill registers\
-      and [expr {$byte_location eq "" ? "no" : "a"}] t_byte_q, expected 64, 32 and one"
+  if {[dict size $results] != 64 || [dict size $refills] != 32} {
+    error "bank $bank has [dict size $results] forwarding and [dict size $refills] refill registers, expected 64 and 32"
   }
+  set grid_location [dict get $kept_registers "$bank carry"]
 
   # Give each spare its place by kind, in the order of the setting
   set spare_places {}
@@ -304,8 +308,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
         set column [expr {$grid_index % $::env(SPARE_COLUMNS)}]
         set row [expr {$grid_index / $::env(SPARE_COLUMNS)}]
         incr grid_index
-        lappend spare_located [list [expr {[lindex $byte_location 0] + [to_dbu [expr {($column - $::env(SPARE_COLUMNS) / 2.0) \
-          * $::env(SPARE_PITCH_X)}]]}] [expr {[lindex $byte_location 1] + [to_dbu [expr {($row - 2) * $::env(SPARE_PITCH_Y)}]]}]]
+        lappend spare_located [list [expr {[lindex $grid_location 0] + [to_dbu [expr {($column - $::env(SPARE_COLUMNS) / 2.0) \
+          * $::env(SPARE_PITCH_X)}]]}] [expr {[lindex $grid_location 1] + [to_dbu [expr {($row - 2) * $::env(SPARE_PITCH_Y)}]]}]]
       }
     }
     foreach location [lsort -index 1 -integer [lsort -index 0 -integer $spare_located]] {
@@ -349,8 +353,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
   foreach net $tie_nets {
     $net setDoNotTouch 1
   }
-  puts [format "spares: %d cells of bank %d beside their registers and on a grid at t_byte_q (%.1f, %.1f um)" \
-    $index $bank [to_um [lindex $byte_location 0]] [to_um [lindex $byte_location 1]]]
+  puts [format "spares: %d cells of bank %d beside their registers and on a grid at (%.1f, %.1f um)" \
+    $index $bank [to_um [lindex $grid_location 0]] [to_um [lindex $grid_location 1]]]
 }
 
 estimate_parasitics -placement

@@ -150,12 +150,13 @@ proc revision_budgets {} {
 
 # Worst setup slack of the paths from a bank's execute stage into its meter
 # refill registers. They run through the stamp that the execute stage forwards
-# to the tag stage, which the saturating revision lengthens. The start points
+# to the tag stage, which the saturating revision lengthens, and t_refill_q
+# is among their starts, since a meter's new stamp adds it. The start points
 # also take in the forwarding register's direct path into the refill, so the
 # figure can only read lower than that of the stamp alone.
 proc stamp_path_slack {bank} {
   set starts [get_cells -quiet -hierarchical [list "u_bank_${bank}*u_alu*t_*" "u_bank_${bank}*u_alu*fwd_word_q*"]]
-  set starts [lsearch -all -inline -not -glob [lmap cell $starts {get_full_name $cell}] *t_refill_q*]
+  set starts [lmap cell $starts {get_full_name $cell}]
   set ends [get_pins -quiet -hierarchical "u_bank_${bank}*u_alu*t_refill_q*/D"]
   if {[llength $starts] == 0 || [llength $ends] == 0} {
     return ""

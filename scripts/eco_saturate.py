@@ -27,7 +27,10 @@ them, so that only wires and vias change: an INV gives t_byte_q, an AND3
 with two inputs on add_carry gives the flag, another AND3 the refill choice
 and a second INV its complement. Each OR and AO22 is the free spare nearest
 to the register that it feeds, and each buffer the free one nearest to the
-middle of the 16 registers that it serves, read from the base's DEF.
+middle of the 16 registers that it serves, read from the base's DEF. The
+choice's AND3 and INV are those nearest to the middle of the refill
+registers, the flag's AND3 that nearest to the middle of the result
+registers, and the byte inverter that nearest to t_byte_q.
 """
 
 import argparse
@@ -210,9 +213,19 @@ def main():
             edits.append(f"net {net}")
         gates = {}
         if options.metal_only:
+            # Take the choice's gates nearest the refill registers, the flag's
+            # nearest the result registers and the byte inverter nearest t_byte_q
             pool = {family: list(spares[family]) for family in ("INVx1", "AND3x1")}
-            for role in ("inverter", "flag", "select", "select_n"):
-                spare = pool[SPARE_GATES[role]].pop(0)
+            def middle(registers):
+                return (sum(places[register][0] for register in registers) / len(registers),
+                        sum(places[register][1] for register in registers) / len(registers))
+            if byte not in places:
+                fail(f"{byte} has no place in {options.def_file}")
+            for role, (x, y) in (("select", middle(refills)), ("select_n", middle(refills)),
+                                 ("flag", middle(results)), ("inverter", places[byte])):
+                free = pool[SPARE_GATES[role]]
+                spare = min(free, key=lambda name: abs(places[name][0] - x) + abs(places[name][1] - y))
+                free.remove(spare)
                 gates[role] = spare
             used += 4
             edits += [
