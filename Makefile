@@ -209,6 +209,13 @@ RESET_STAGE ?= 7_droute
 reset-paths:
 	LAYOUT_STAGE=$(RESET_STAGE) $(call layout_run,scripts/reset_paths.tcl,$(LAYOUT_LOGS)/reset_paths_$(RESET_STAGE).log)
 
+# Arrival of a scan_en change at its tree's pins in a routed stage, for the
+# integration notes: make scan-enable-arrival SCAN_ENABLE_STAGE=7_droute
+SCAN_ENABLE_STAGE ?= 7_droute
+.PHONY: scan-enable-arrival
+scan-enable-arrival:
+	LAYOUT_STAGE=$(SCAN_ENABLE_STAGE) $(call layout_run,scripts/scan_enable_arrival.tcl,$(LAYOUT_LOGS)/scan_enable_arrival_$(SCAN_ENABLE_STAGE).log)
+
 # Whole sign-off of both revisions from the sources: the bench of each, the
 # base's layout to GDS with its placement reports, the saturating revision as
 # a metal-only change of that routed database, the sign-off command on each,
