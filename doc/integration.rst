@@ -2,8 +2,8 @@ Menton-FSC integration notes
 ============================
 
 Menton-FSC is delivered as a flat hard block in ASAP7, a die of 265.41 x
-166.86 um with 20 register-file macros, synthesized to 86,680 cells for run
-R05.
+166.86 um with 20 register-file macros, synthesized to 86,660 cells in the
+release run RL2.
 It has one clock, ``clk``, at 900 MHz in function and 100 MHz in scan shift,
 one synchronous reset and two supply nets. Every signal port is registered
 inside the block. The ports, commands and registers are specified in the
@@ -486,6 +486,14 @@ The port budgets do not depend on them, because every port path runs between
 a pin and a register. The kit has no layout of the macros either, so the
 hand-off GDS holds them as empty cells, and the chip's GDS must bring their
 layouts.
+
+The tag compare and the forwarding rely on a collision rule that both macros
+must keep. When a read and a write meet at one address at one edge, the read
+returns the old word, in the bits under the write mask and in the others.
+The clock tree drives each macro's ``rclk`` and ``wclk`` from separate
+leads, so the rule must hold with the two pins clocked apart. In run R05 they
+arrive at most 20.9 ps apart at the slow corner and 13.9 ps at the fast one,
+the spread of all 40 register-file clock pins in `Clock and port timing`_.
 
 
 Revisions

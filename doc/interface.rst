@@ -207,7 +207,8 @@ Commands
    * - 5
      - configuration
      - no change to any line
-     - register value before the command
+     - register value before the command, in bits 31 to 0, bits 63 to 32
+       zero
    * - 6, 7
      - unknown
      - no change to any line
@@ -215,9 +216,9 @@ Commands
 
 In the saturating revision, a byte add whose sum exceeds 2^64 - 1 leaves the
 word at all ones and sets status bit 3. Its stamp is then all ones too, so a
-meter on that word refills from an elapsed time of ``now + 1`` (modulo
-2^32). Nothing else differs between the revisions, and the ``ID`` register
-reads the same in both.
+meter on that word refills from an elapsed time of ``now + 1`` and leaves the
+stamp at ``(refill << shift) - 1`` (both modulo 2^32). Nothing else differs
+between the revisions, and the ``ID`` register reads the same in both.
 
 Every command except configuration and the unknown opcodes reads the word, and
 allocates the line on a miss. Read leaves the line clean. Every other data
@@ -242,18 +243,27 @@ Meter
      available = min(tokens + refill, burst)      (computed in 33 bits)
      conform   = available >= length
      tokens'   = conform ? available - length : available
-     stamp'    = now
+     stamp'    = (stamp + (refill << shift)) modulo 2^32
 
   The new word is ``{tokens', stamp'}``, and status bit 1 is ``conform``.
+  The stamp advances by the whole tokens' worth of cycles that the meter
+  refilled, so the cycles that have not yet made a token count towards the
+  next meter. These cycles (at most 2^shift - 1) are kept even when the count
+  is capped at the burst, and nothing more of the time spent with a full
+  bucket is kept. Under overload a meter therefore passes its rate of
+  2^-shift tokens a cycle. For example, meters of length 1 sent every cycle
+  at shift 4 and burst 8 pass the 8 of the burst and then one every 16
+  cycles.
   The stamp is bits 31 to 0 of the word as the commands ahead of the meter
   left it, so an add, byte add or masked write to the word changes the stamp
   that a later meter reads, at any distance.
 
 Configuration
   Only command port 0 accepts configuration. Operand bit 40 is 1 for a write,
-  bits 39 to 32 are the register address and bits 31 to 0 the write data. The
-  line address and word fields are used only to steer the command to a bank,
-  like any other command. See `Configuration registers`_.
+  bits 39 to 32 are the register address and bits 31 to 0 the write data.
+  Operand bits 53 to 41 are ignored. The line address and word fields are
+  used only to steer the command to a bank, like any other command. See
+  `Configuration registers`_.
 
 
 Responses
@@ -272,8 +282,11 @@ presented.
    * - 0
      - The command hit in the cache at its tag stage and was applied there,
        not queued for a fill. A command that the bank held back before its
-       tag stage, for example behind its line's full queue, hits if the line
-       has been filled by the time it reaches the tag stage
+       tag stage, for example behind its line's full queue, hits if, when it
+       reaches the tag stage, its line is resident and the line's pending-miss
+       entry has been freed. The entry is freed no earlier than two cycles
+       after the last queued command to the line passed the tag stage.
+       Otherwise the command joins the queue.
    * - 1
      - Meter verdict, 1 when the packet conforms (meter only, else 0)
    * - 2
@@ -285,7 +298,9 @@ presented.
 
 The response data of an error is zero. Error commands and configuration
 commands pass through their bank without a lookup, change no line, allocate
-nothing and are answered at the hit latency. Their status bit 0 is 0.
+nothing and are answered at the hit latency. Their status bit 0 is 0. They
+keep no order with data commands and may be answered ahead of commands
+queued on their line.
 
 
 Banks, sets and tags
@@ -311,16 +326,20 @@ Timing at the ports
 -------------------
 
 Edges are counted from the edge at which a command is taken (edge 0). A
-command that hits, and meets no other response at its response port and no
-replay or held cycle in its bank (see `Where requests meet`_), is answered
-with ``rspN_valid`` sampled high at edge 9.
+command that hits, and meets no other command at its bank, no other response
+at its response port and no replay or held cycle in its bank (see `Where
+requests meet`_), is answered with ``rspN_valid`` sampled high at edge 9.
 This hit latency is the same in every revision.
 
 Each bank serves one command a cycle. When the commands taken in each cycle go
 to distinct banks and hit, the block serves four commands a cycle and keeps
 every ``cmdN_ready`` high. Commands that meet at one bank in one cycle are
 served one a cycle, in an order the block chooses, and ``cmdN_ready`` of the
-waiting ports falls once their two-entry input buffers fill.
+waiting ports falls once their two-entry input buffers fill. For a bank that
+admits nothing, a port takes at most six commands before its ``cmdN_ready``
+falls: four that the crossbar and the bank's input buffer hold for each bank,
+and two in its own input buffer. It takes fewer when commands of other ports
+wait for the same bank.
 
 A command that misses is answered after its line's fill has returned, with
 status bit 0 low. Each queued command passes the bank pipeline twice, on
@@ -328,11 +347,14 @@ arrival and on replay, so each miss costs its bank one cycle for every command
 queued behind it.
 
 ``now`` for a meter command is the block's cycle count at the command's tag
-stage, and is returned in the new word's low half. For a command answered at
-edge ``k`` without waiting at its response port, ``now = k - 5 - k0`` modulo
-2^32, where ``k0`` is the first edge at which ``rst_n`` is sampled high after
-the last reset. A response that waits at its port behind others keeps the
-``now`` of its tag stage, so ``now`` is never later than ``k - 5 - k0``.
+stage. The new word's low half holds the new stamp, which equals
+``now - (elapsed mod 2^shift)``. It is never later than ``now`` and lies less
+than 2^shift cycles before it, and it equals ``now`` when ``elapsed`` is a
+multiple of 2^shift. For a command answered at edge ``k`` without waiting at
+its response port, ``now = k - 5 - k0`` modulo 2^32, where ``k0`` is the
+first edge at which ``rst_n`` is sampled high after the last reset. A
+response that waits at its port behind others keeps the ``now`` of its tag
+stage, so ``now`` is never later than ``k - 5 - k0``.
 
 
 Engines' obligations
@@ -354,18 +376,22 @@ Memory link
 A bank that misses sends a fill request for the missing line: one beat with
 ``mem_req_write`` low and ``mem_req_last`` high. If the victim way holds a
 dirty line, the bank first sends its writeback: two beats with
-``mem_req_write`` high, the victim's line address and the same ID on both, and
-``mem_req_last`` on the second. Beat 0 carries words 0 to 3 and beat 1 words 4
-to 7, word ``i`` of a beat in bits ``64(i mod 4)+63`` to ``64(i mod 4)``. The
-two beats of a writeback are consecutive transfers, with no other request
-between them, although ``mem_req_ready`` may hold the second beat back. Each
-bank's requests leave in the order the bank made them, so a later miss to an
-evicted line is requested after that line's writeback.
+``mem_req_write`` high, the victim's line address and, on both beats, the ID
+of the miss that evicted it, and ``mem_req_last`` on the second. Beat 0
+carries words 0 to 3 and beat 1 words 4 to 7, word ``i`` of a beat in bits
+``64(i mod 4)+63`` to ``64(i mod 4)``. The two beats of a writeback are
+consecutive transfers, with no other request between them, although
+``mem_req_ready`` may hold the second beat back. Each bank's requests leave
+in the order the bank made them, so a later miss to an evicted line is
+requested after that line's writeback.
 
 The controller answers each fill request with two beats carrying the
 request's ID, beat 0 (words 0 to 3) first and the second with
 ``mem_fill_last`` high. Fills may return in any order relative to other fills.
 The block never lowers ``mem_fill_ready`` between the two beats of a fill.
+After the last beat of a fill, ``mem_fill_ready`` stays low until that fill has
+been written into its bank. Once it has risen after a reset, it is high at
+every other time until the next reset.
 
 The controller's obligations are:
 
@@ -398,7 +424,7 @@ port 0, so it is ordered with port 0's other responses and with nothing else.
      - ``ID``
      - read
      - 0x4D460001
-     - Block identifier and revision
+     - Block identifier, the same in both revisions
    * - 0x01
      - ``SCRATCH``
      - read, write
@@ -436,10 +462,13 @@ port 0, so it is ordered with port 0's other responses and with nothing else.
      - Commands answered with status bit 2 set, on any port
 
 Counters wrap at 2^32 and count only while ``CONTROL`` bit 0 is set. A write
-loads the written value, so writing zero clears a counter. A read of any other
-address returns zero with status bit 2 set, and a write there changes nothing.
-The counters are exact once traffic has drained. While commands are in flight,
-a read may or may not include the events of the last eight cycles.
+loads the written value, so writing zero clears a counter. A write to ``ID``
+changes nothing and is answered like a read. A read of any other address
+returns zero with status bit 2 set, and a write there changes nothing. The
+counters are exact once traffic has drained. While commands are in flight, a
+read may or may not include the events of the last eight cycles, and the
+events of the eight cycles before a counter write or a change of ``CONTROL``
+bit 0 may be counted on either side of it.
 
 
 Reset
@@ -483,7 +512,7 @@ Where requests meet
    * - Two commands to the same word in one bank, back to back
      - The second sees the first's result. Any distance works, including one
        cycle, and the hit latency is unchanged.
-   * - Commands from one port to one line
+   * - Data commands (opcodes 0 to 4) from one port to one line
      - Applied and answered in the order taken.
    * - Commands from different ports to one line
      - Applied in the order the crossbar grants them, which is free. Each
@@ -500,10 +529,15 @@ Where requests meet
      - The miss takes an entry that waits until a way is freed, then requests
        its line.
    * - A full pending-miss table or a full queue
-     - The bank admits no new command until an entry or slot is free, hits
-       included, because whether a command hits is known only after
-       admission. The crossbar holds the ports' commands for that bank.
-       Commands to other banks proceed.
+     - With the table full, the bank admits no new data command until an
+       entry is free, hits included, because whether a command hits is
+       known only after admission. Configuration and error commands still
+       pass, unless a data command waits ahead of them. With a line's queue
+       full, a command to that line waits at the head of the bank's input
+       until a slot is free, and the commands behind it wait with it.
+       Commands to other lines are admitted as usual until one to the full
+       line reaches the head. The crossbar holds the ports' commands for a
+       bank that admits nothing. Commands to other banks proceed.
    * - A fill or a writeback against hits
      - Both proceed. The fill's writes and the victim's reads use SRAM ports
        that the bank's commands leave free. When a fill write or a victim
@@ -531,10 +565,11 @@ Where requests meet
        the pipeline and its response port, where the other banks' responses
        may go first.
    * - Responses meeting at one port
-     - Served one a cycle, in an order that is free except that responses of
-       one line leave in command order. The banks are served round-robin, so
-       a waiting response is held back by at most seven responses of each
-       other bank. Responses are never dropped.
+     - Served one a cycle, in an order that is free except that the
+       responses of one line's data commands leave in command order. The
+       banks are served round-robin, so a waiting response is held back by
+       at most seven responses of each other bank. Responses are never
+       dropped.
    * - Configuration against traffic
      - Takes effect at port 0's response stage. Statistics reads are exact
        only once traffic has drained.

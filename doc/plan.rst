@@ -118,7 +118,7 @@ in `Saturating revision`_.
    * - 3
      - meter
      - elapsed time, refill, burst terms
-     - three-input add, burst comparison, conditional subtract
+     - three-input add, burst comparison, conditional subtract, stamp add
      - written, dirty
    * - 4
      - masked write
@@ -346,20 +346,30 @@ write it.
      - Work
    * - T
      - Stamp of the word: from the SRAM or a bypass, or when forwarded, the
-       stamp that the command in E will leave (``now - 1`` for a meter, the
-       unchanged stamp for a read, the merged low half for a masked write, and
-       the low half of the sum for an add or byte add, which T forms with a
-       32-bit adder on E's input registers)
+       stamp that the command in E will leave (the unchanged stamp for a
+       read, the merged low half for a masked write, the low half of the sum
+       for an add or byte add, and the new stamp for a meter). T forms both
+       sums with one 32-bit adder on E's input registers
    * - T
-     - ``elapsed = now - stamp``, ``refill = elapsed >> shift``, and the two
-       results for a capped count (``burst >= length`` and ``burst -
-       length``)
+     - ``elapsed = now - stamp``, ``refill = elapsed >> shift`` into
+       ``t_refill_q``, and the two results for a capped count (``burst >=
+       length`` and ``burst - length``)
    * - E
      - In parallel from the token count: ``tokens + refill``, the three-input
        ``tokens + refill - length``, and the comparison of ``tokens +
-       refill`` with the burst
+       refill`` with the burst. Beside them, the new stamp (the old stamp
+       plus ``t_refill_q << shift``) in the stamp adder
    * - E
-     - Select of the new count and verdict, new stamp ``now`` from T
+     - Select of the new count and verdict
+
+The new stamp keeps the cycles that have not yet made a whole token, as the
+meter's formula in the interface ("Commands") requires. It is formed from
+``t_refill_q`` and not from ``now`` so that the saturating revision's
+correction of ``t_refill_q`` also corrects the stamp, and in the adder of an
+add's stamp, so that a meter adds no adder to the paths from E into
+``t_refill_q``. A
+command right behind a meter on the same word takes the new stamp through the
+forwarding path.
 
 ``now`` is a 32-bit cycle counter in each bank, all four equal, reset so that
 the interface's definition holds (``now = k - 5 - k0`` for a response at edge
@@ -636,9 +646,10 @@ a flip-flop on the same clock net as the last, after the first global
 placement, about three chains to a bank
 column and the rest in the strips. A shift load takes about 1,700 cycles, or 17
 us at 100 MHz. ``scan_en`` drives the flops' scan enables and the clock gates'
-test enables through a buffer tree of its own, timed in ``shift``. The SRAMs
-are not on the chains. After a scan shift the flops, valid bits included, hold
-shifted data, so you must reset the block before it works in ``func``.
+test enables through a buffer tree of its own. Both modes' constraints hold
+``scan_en`` constant, so the tree is not timed. The SRAMs are not on the
+chains. After a scan shift the flops, valid bits included, hold shifted data,
+so you must reset the block before it works in ``func``.
 
 
 Timing budgets
@@ -739,7 +750,10 @@ result bits ahead of ``fwd_word_q`` and drives status bit 3. A lookup that
 takes the saturated word from the execute stage reads its stamp as all ones,
 whose elapsed time is ``now + 1``, so its refill is ``(now + 1)`` shifted by
 the command's rate; the patch chooses that refill after the shift, so that
-the flag, which comes late, passes one gate before ``t_refill_q``. The patch
+the flag, which comes late, passes one gate before ``t_refill_q``. A meter on
+the saturated word then leaves the stamp ``(refill << shift) - 1``, because E
+adds the corrected ``t_refill_q`` to the stamp of all ones, so the patch
+leaves the stamp adder as it is. The patch
 is applied by script to the routed base database, with the clock tree,
 macros and pins frozen. The requirements allow it to add at most 300 cells
 and move at most 1% of instances (about 1,160 of R03's 116,131). Since
@@ -777,14 +791,18 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   puts each spare beside the cells that the revision joins it to: an OR
   beside each ``fwd_word_q`` bit, an AO22 beside each ``t_refill_q`` bit, a
   buffer amid each group of 16 result bits and two amid each group of 16
-  refill bits, and the rest on a grid at ``t_byte_q``, beside the
-  ``add_carry`` cone. Repairs leave them alone. The ECO takes from them, an
-  ALU, 64 ORs, 32 AO22s, eight buffers, two AND3s (the flag, with two inputs
-  on ``add_carry``, and the refill choice) and two inverters (``t_byte_q``
-  from its register's inverted output, and the choice's complement). Runs
-  R04 to RL1 kept the spares on one grid at the forwarding registers'
-  centroid; a metal-only change from that grid missed setup by 273 ps
-  (run E04), because its nets had to leave a fully routed cluster.
+  refill bits, and the rest on a grid beside the ``add_carry`` cone, which
+  stands midway between the result and refill registers. Repairs leave them
+  alone. The ECO takes from them, an ALU, 64 ORs, 32 AO22s, eight buffers,
+  two AND3s (the flag, with two inputs on ``add_carry``, and the refill
+  choice) and two inverters (``t_byte_q`` from its register's inverted
+  output, and the choice's complement). Runs R04 to RL1 kept the spares on
+  one grid at the forwarding registers' centroid; a metal-only change from
+  that grid missed setup by 273 ps (run E04), because its nets had to leave
+  a fully routed cluster. R05 and RL2 put the grid and the carry's cone at
+  ``t_byte_q``; since the execute stage reads ``t_refill_q`` for a meter's
+  stamp, the refill registers stand far from it, and a metal-only change
+  from that grid missed setup by 50 ps (run M01).
 
 The cost of these provisions was measured on the routed base R05 of the
 release run RL2. A cone counts every cell whose outputs reach only the unread
@@ -1195,21 +1213,28 @@ saturating revision) each give both loops' worst slack.
 RTL freeze
 ----------
 
-The RTL is frozen at the first release, whose workload response trace is the
-reference of the trace match. It has passed the whole testbench, the mutant
-and coverage checks and the equivalence of the routed netlist (run R01). A
-later change to the RTL needs a reason from a report, a review or a failing
-test, must match the reference trace cycle for cycle, and is recorded in the
-run records with that reason. The saturating revision is not an RTL change of
-the base: it is a patch applied to a copy.
+The RTL was frozen at the first release, which passed the whole testbench,
+the mutant and coverage checks and the equivalence of the routed netlist (run
+R01). A later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded in the run records with that reason. A change
+that keeps every response must match the workload's reference trace cycle
+for cycle. A change that corrects responses renews the reference trace, and
+its run record lists the responses that differ. The saturating revision is
+not an RTL change of the base: it is a patch applied to a copy.
 
-Three changes have been made since. The held cycle of a starved fill write
+Four changes have been made since. The held cycle of a starved fill write
 or victim read (commit 5c7a2ae) answers the starvation case of the second
 plan review, whose bench part failed on the released RTL, and run R02
 carries it. Replay turns answer a bench probe in which one line's stream
 held back its bank's other filled misses without bound (the replay turns
-review in the *Menton-FSC design review*). The forwarded stamp in
-``fsc_alu`` is kept as a net of its own in both revisions, so that the
-saturating revision's ECO finds the point where it ORs in the saturation
-flag. The workload run still matches the reference trace cycle for cycle
-after each change, and run R03 carries the last two.
+review in the *Menton-FSC design review*). The nets that the saturating
+revision joins in ``fsc_alu`` (``add_carry``, ``forward_hit`` and
+``refill_after_saturation``) are kept in both revisions. The workload run
+matched the reference trace cycle for cycle after each of these three, and
+run R03 carries the last two. The meter keeps the cycles that have not yet
+made a whole token (run M01): its stamp advances by the refilled tokens'
+worth of cycles and no longer takes ``now``. No response changes its cycle,
+port, tag or status bits 0, 2 and 3, but the words of meters, and of the
+reads and adds of words that meters wrote, change, and so does the verdict
+of seven meters in the workload run. The reference trace was renewed with
+this change (run M01 lists the differences).
