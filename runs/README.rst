@@ -253,6 +253,59 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - as RL2
      - as RL2
+   * - `M01a <m01_meter_remainder.rst>`_
+     - bb5d80e
+     - the meter keeps its remainder; base routed with R05's spare places,
+       and its metal-only revision
+     - 87,892 synthesized
+     - base +3.4, revision -50.3 (flow)
+     - 0
+     - base +6.1 (fast, flow)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +160.8, revision +25.6
+     - +150.3
+   * - `M01b <m01_meter_remainder.rst>`_
+     - bb5d80e and a trial placement
+     - as M01a, the refill choice's AND3 and inverter placed amid the
+       refill registers (rejected)
+     - 87,892 synthesized
+     - base +0.9, revision -32.2 (flow)
+     - 0
+     - base +5.7 (fast, flow)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +173.7, revision -32.1
+     - +168.0
+   * - `M01c <m01_meter_remainder.rst>`_
+     - 8fb70e2
+     - as M01a, the carry's cone and the spare grid midway between the
+       result and refill registers
+     - 87,892 synthesized
+     - base +16.5, revision +16.5 (flow)
+     - 0
+     - base +5.9, revision +6.6 (fast, flow)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +160.7, revision +79.6
+     - +135.2
+   * - `RL3 <rl3_release.rst>`_
+     - 7112f79
+     - release run of release 1.2: ``make signoff`` from a clean clone, the
+       base (R06, M01c's flow) and its metal-only revision (E05) rebuilt to
+       GDS and signed off, and the own checks on each
+     - 87,872 synthesized; the revision adds none
+     - base +29.0, revision +27.8 (sign-off)
+     - 0
+     - base +6.2, revision +6.2 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +160.7, revision +79.6
+     - +135.2
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

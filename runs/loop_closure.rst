@@ -354,6 +354,57 @@ the refill choice. On R04 and R04b E03 gives the worst path into
      - +80.8 (every path into ``t_refill_q``: +77.7)
      - The revision from 432 spares in place, no cell added, moved or
        resized
+   * - M01a
+     - Detailed route
+     - +160.8
+     - +150.3
+     - +97.3 (without the start ``t_refill_q``; from it +136.9)
+     - The meter's stamp from ``t_refill_q`` in E, spares at R05's places
+   * - Revision on M01a
+     - Metal-only ECO route, extracted
+     - +25.6
+     - +150.6
+     - -50.3
+     - The refill choice's gates at ``t_byte_q``, 28 um and more from the
+       refill registers
+   * - M01b
+     - Detailed route
+     - +173.7
+     - +168.0
+     - +166.1 (without the start ``t_refill_q``)
+     - The choice's AND3 and inverter amid the refill registers
+   * - Revision on M01b
+     - Metal-only ECO route, extracted
+     - -32.1
+     - +168.1
+     - +48.7 (every path into ``t_refill_q``: +43.2)
+     - The flag's AND3 still at ``t_byte_q``, 60 um from bank 3's result
+       registers
+   * - M01c
+     - Detailed placement
+     - +221.4
+     - +157.8
+     - +156.5
+     - The carry's cone and the spare grid midway between the result and
+       refill registers
+   * - M01c
+     - Global route
+     - +159.2
+     - +156.1
+     - +155.9
+     -
+   * - M01c
+     - Detailed route
+     - +160.7
+     - +135.2
+     - +107.6
+     - The layout R06 of the release run RL3
+   * - Revision on M01c
+     - Metal-only ECO route, extracted
+     - +79.6
+     - +135.2
+     - +66.5 (every path into ``t_refill_q``: +41.0)
+     - The layout E05 of the release run RL3
 
 On R04c the revision spends 43.5 ps of the forwarding loop's 151.8 ps and
 38.5 ps of the stamp paths' 147.1 ps, below E01's 71 ps and 68 ps, because
@@ -366,3 +417,10 @@ On R05 the metal-only revision spends 151.6 ps of the forwarding loop's
 to 73 um of wire from the four buffers amid the result bits (run E04). Both
 loops still close in the revision, the forwarding loop with 40.7 ps in
 hand.
+
+On M01c the metal-only revision spends 81.1 ps of the forwarding loop's
+160.7 ps and 41.1 ps of the stamp paths' 107.6 ps. The base keeps both
+reserves (101 and 98 ps). The revision's worst path into ``t_refill_q``
+(+41.0 ps) comes from the lookup side, through the execute-stage bypass
+select and the elapsed time, which gets only the AO22's delay in the
+revision (run M01).
