@@ -2,22 +2,21 @@ Menton-FSC integration notes
 ============================
 
 Menton-FSC is delivered as a flat hard block in ASAP7, a die of 265.41 x
-166.86 um with 20 register-file macros, synthesized to 86,660 cells in the
-release run RL2.
+166.86 um with 20 register-file macros, synthesized to 87,872 standard cells
+in the release run RL3.
 It has one clock, ``clk``, at 900 MHz in function and 100 MHz in scan shift,
 one synchronous reset and two supply nets. Every signal port is registered
 inside the block. The ports, commands and registers are specified in the
 *Menton-FSC interface*, and this guide gives what you need to place, clock,
 power and test the block in the chip. Each figure names the run that made it:
-R05 is the base revision's layout, and E04 the saturating revision made from
-it by a metal-only ECO. The release run RL2 rebuilt both from a clean
-clone and signed them off; the sign-off's figures here are RL2's.
-The port slacks in the hand-off constraints' own timing are those of R03, an
-earlier signed-off base layout, where the notes say so.
+R06 is the base revision's layout, and E05 the saturating revision made from
+it by a metal-only ECO. The release run RL3 rebuilt both from a clean clone,
+made their hand-off views and signed them off, and the figures here are
+RL3's.
 
 ``make handoff`` writes the views of both revisions, with the same file names,
 into ``handoff/`` beside each layout's final database: the base revision's
-(R05) in ``build/layout/handoff/`` and the saturating revision's (E04) in
+(R06) in ``build/layout/handoff/`` and the saturating revision's (E05) in
 ``build/eco/metal/handoff/``.
 
 .. list-table:: Hand-off views
@@ -44,8 +43,8 @@ into ``handoff/`` beside each layout's final database: the base revision's
    * - ``menton_fsc_slow.spef``, ``menton_fsc_fast.spef``
      - Parasitics extracted from the final database in each corner's
        session. The kit has one set of extraction rules, so both carry the
-       same capacitance on every net; on R05 and on E04 ten nets have one
-       node more in the fast file
+       same capacitance on every net; on R06 and on E05 the same 21 nets
+       have more nodes in the fast file (20 of them one more, one two more)
    * - ``menton_fsc.gds``
      - Layout, with the register-file macros as empty cells
 
@@ -61,10 +60,10 @@ edges and on M5 on the north and south edges. Within a port the bits follow
 no fixed order, so take each pin from the LEF.
 
 The table gives the stretch of the edge that each group may take and where
-its pins lie in run R05's routed layout, in um from the south-west corner of
-the die.
+its pins lie in run R06's routed layout, in um from the south-west corner of
+the die. Every base layout places its pins afresh within these stretches.
 
-.. list-table:: Signal pins (run R05)
+.. list-table:: Signal pins (run R06)
    :header-rows: 1
 
    * - Ports
@@ -81,12 +80,12 @@ the die.
      - west
      - M4
      - y 83.43 to 123.15
-     - y 83.44 to 94.67
+     - y 83.44 to 92.75
    * - ``cmd2_*``
      - west
      - M4
      - y 43.72 to 83.43
-     - y 43.79 to 83.34
+     - y 48.97 to 77.20
    * - ``cmd3_*``
      - west
      - M4
@@ -96,7 +95,7 @@ the die.
      - east
      - M4
      - y 123.15 to 162.86
-     - y 123.18 to 139.50
+     - y 123.18 to 137.87
    * - ``rsp1_*``
      - east
      - M4
@@ -106,7 +105,7 @@ the die.
      - east
      - M4
      - y 43.72 to 83.43
-     - y 57.52 to 83.34
+     - y 57.32 to 83.34
    * - ``rsp3_*``
      - east
      - M4
@@ -116,25 +115,25 @@ the die.
      - north
      - M5
      - x 4.00 to 261.41
-     - x 92.94 to 156.20
+     - x 91.12 to 156.68
    * - ``mem_fill_*`` (264 pins)
      - north
      - M5
      - x 4.00 to 261.41
-     - x 74.03 to 150.06
+     - x 81.32 to 156.01
    * - ``clk``, ``scan_en``, ``rst_n``
      - south
      - M5
      - x 126.71 to 138.71
-     - x 126.73, 134.41 and 134.51
+     - x 131.72, 131.44 and 131.53
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - M5
      - x 4.00 + 16.09 i to 20.09 + 16.09 i
      - see `Scan`_
 
-The two revisions have the same pins. E04's abstract has every pin, supply
-strap and obstruction of R05's, and differs from it only in listing the two
+The two revisions have the same pins. E05's abstract has every pin, supply
+strap and obstruction of R06's, and differs from it only in listing the two
 supply pins first. The two hand-off netlists declare the same 45 ports (1,292
 bits) in the same order, each matching a pin of the abstract in name and
 direction. The supply pins are described in `Power`_.
@@ -146,37 +145,39 @@ Clock and port timing
 ``clk`` enters at the south edge and feeds one clock tree inside the block.
 The registers see it well after the pin, and the port budgets count from
 their mean clock arrival, not from the pin. The table gives the tree of run
-R05 after routing, timed with the sign-off's 5% derates, each arrival the
-mean of its early and late values.
+R06 after routing, timed on its own extraction with the sign-off's 5%
+derates, each arrival the mean of its early and late values.
 
-.. list-table:: Clock arrival after the pin (run R05, routed)
+.. list-table:: Clock arrival after the pin (run R06, routed)
    :header-rows: 1
 
    * - Sinks
      - Slow corner
      - Fast corner
-   * - Registers (32,514), earliest to latest
-     - 320.4 to 349.3 ps
-     - 193.1 to 220.1 ps
+   * - Registers (32,386), earliest to latest
+     - 307.0 to 338.2 ps
+     - 183.7 to 209.1 ps
    * - Registers, mean
-     - 333.9 ps
-     - 206.8 ps
+     - 321.2 ps
+     - 195.8 ps
    * - Registers, spread
-     - 28.9 ps
-     - 27.0 ps
+     - 31.2 ps
+     - 25.4 ps
    * - Port registers (1,654), largest offset from the mean
-     - 11.2 ps
-     - 9.5 ps
+     - 10.9 ps
+     - 8.7 ps
    * - Register-file clock pins (40), earliest to latest
-     - 252.1 to 273.0 ps
-     - 156.2 to 170.1 ps
+     - 239.9 to 269.6 ps
+     - 147.7 to 162.3 ps
 
-E04 keeps this tree, cell for cell and wire for wire. Some of the nets that
-it routes again run beside the tree's wires and add to their capacitance (on
-the root net, from 30.3 to 32.9 fF in the hand-off extraction), so its
-registers see the clock a little later. Its own report after the ECO gives a
-mean of 337.0 and 208.9 ps, a spread of 30.7 and 27.3 ps, and port registers
-within 11.9 and 10.1 ps of the mean, at the slow and fast corners.
+E05 keeps this tree, cell for cell and wire for wire (the two final DEFs give
+each of the 4,985 clock nets the same connections and wires). Some of the nets
+that it routes again run beside the tree's wires and add to their capacitance
+(on the net that the root buffer drives, from 19.8 to 20.5 fF in the hand-off
+extraction), so its registers see the clock a little later. Its own report
+after the ECO gives a mean of 321.9 and 196.3 ps, a spread of 32.5 and 26.5
+ps, and port registers within 11.0 and 8.5 ps of the mean, at the slow and
+fast corners.
 
 The external delays of the specification are the time that your side of each
 port may take, counted from the block's mean register clock arrival. The
@@ -184,22 +185,22 @@ block keeps the specification's clock uncertainty (33 ps for setup, 8 ps for
 hold) and its 5% derates within its own part. You therefore clock the
 registers that talk to the block at that mean arrival, so the block's
 ``clk`` pin must get its edge earlier than they do by the tree's insertion
-delay, about 334 ps at the slow corner and 207 ps at the fast one in R05,
-and 337 ps and 209 ps in E04. Every picosecond by which your registers' clock
+delay, about 321 ps at the slow corner and 196 ps at the fast one in R06,
+and 322 ps and 196 ps in E05. Every picosecond by which your registers' clock
 departs from the block's mean arrival comes off the setup budget of the ports
 in one direction and off the hold budget of the ports in the other. If you
 clock your registers together with the block's pin instead, an input changes
-about 192 ps in R05 and 194 ps in E04 (fast corner) before the block's
-registers take it, and only your own path delay holds it.
+about 182 ps (fast corner, R06 and E05) before the block's registers take it,
+and only your own path delay holds it.
 
 The hand-off constraints give every port delay as a number against the clock
 edge at the ``clk`` pin, one file for each mode and corner. Each is the
 budget moved by the clock arrival at the register nearest the mean, as the
 block's sign-off times it with its derates. Each file names that register in
-its header. In run R05 its clock arrives at 307.90 ps early and 359.85 ps
-late at the slow corner, and at 191.69 ps and 221.87 ps at the fast one.
-E04's files name registers of their own, whose clocks arrive at 312.35 ps
-and 361.63 ps, and at 193.77 ps and 224.01 ps. A ``-max`` delay moves by the
+its header. In run R06 its clock arrives at 295.14 ps early and 347.11 ps
+late at the slow corner, and at 181.50 ps and 210.14 ps at the fast one.
+E05's files name registers of their own, whose clocks arrive at 297.68 ps
+and 346.06 ps, and at 181.54 ps and 210.96 ps. A ``-max`` delay moves by the
 late arrival and a ``-min`` delay by the early one, added for an input and
 taken off for an output. The numbers hold only
 with the block's clock propagated through its tree, which the files set.
@@ -209,69 +210,75 @@ with the block's clock propagated through its tree, which the files set.
 
    * - Ports
      - External delay
-     - Slow corner, max and min (R05)
-     - Fast corner, max and min (R05)
-     - Setup slack, slow corner (R03)
-     - Hold slack, fast corner (R03)
+     - Slow corner, max and min (R06)
+     - Fast corner, max and min (R06)
+     - Setup slack, slow corner (R06)
+     - Hold slack, fast corner (R06)
    * - ``cmdN_valid``, ``cmdN_data``
      - 440
-     - 799.85, 307.90
-     - 661.87, 191.69
-     - 69.53
-     - 17.03
+     - 787.11, 295.14
+     - 650.14, 181.50
+     - 73.04
+     - 17.06
    * - ``cmdN_ready``
      - 440
-     - 80.15, -307.90
-     - 218.13, -191.69
-     - 444.56
-     - 58.00
+     - 92.89, -295.14
+     - 229.86, -181.50
+     - 433.24
+     - 52.23
    * - ``rspN_*``
      - 500
-     - 140.15, -307.90
-     - 278.13, -191.69
-     - 289.76
-     - 46.98
+     - 152.89, -295.14
+     - 289.86, -181.50
+     - 276.25
+     - 41.00
    * - ``mem_fill_*`` in, ``mem_req_ready``
      - 600
-     - 959.85, 307.90
-     - 821.87, 191.69
-     - 52.44
-     - 18.51
+     - 947.11, 295.14
+     - 810.14, 181.50
+     - 31.76
+     - 24.97
    * - ``mem_req_*`` out, ``mem_fill_ready``
      - 600
-     - 240.15, -307.90
-     - 378.13, -191.69
-     - 222.86
-     - 52.60
+     - 252.89, -295.14
+     - 389.86, -181.50
+     - 226.78
+     - 59.00
    * - ``rst_n``, ``scan_in``
      - 555.5 (half the period)
-     - 915.35, 307.90
-     - 777.37, 191.69
-     - 161.62
-     - 17.20
+     - 902.61, 295.14
+     - 765.64, 181.50
+     - 45.94
+     - 20.37
    * - ``scan_out``
      - 555.5 (half the period)
-     - 195.65, -307.90
-     - 333.63, -191.69
-     - 319.55
-     - 46.61
+     - 208.39, -295.14
+     - 345.36, -181.50
+     - 328.79
+     - 48.04
 
-Apart from their headers, E04's files differ from R05's only in these
-delays, by at most 4.45 ps (the ``-min`` delays at the slow corner), so take
+Apart from their headers, E05's files differ from R06's only in these
+delays, by at most 2.54 ps (the ``-min`` delays at the slow corner), so take
 the numbers from the files of the revision that you place.
 
-The slacks are still run R03's, the worst of each group with R03's hand-off
-constraints on its routed block and its extracted wires, in the sign-off's
-timer. Setup bound at the slow corner and hold at the fast one, and the other
-corner had more of each. With the block's own sign-off constraints the same
-timer gave every port within 0.32 ps of these, which is the difference between
-the reference registers that it and the router pick. The router's timer gave
-the hand-off constraints' input setup slacks up to 4.1 ps lower. It also reads
-the reference of an output delay as the clock of a capturing register (early
-for setup and late for hold, less the clock path that it shares with the
-output register), so on the block's own constraints it gave R03's output
-slacks 23.9 to 40.2 ps lower than on the hand-off ones at the slow corner, and
-13.8 to 23.0 ps lower at the fast one. R03 met both readings.
+The slacks are R06's, the worst of each group with R06's hand-off
+constraints, netlist and parasitics, timed in OpenSTA (run RL3's build).
+Setup binds at the slow corner and hold at the fast one, and the other corner
+has more of each. E05's views with its own files give every group within
+2.61 ps of these, the least being 32.10 ps of setup (``mem_fill_*`` in) and
+16.86 ps of hold (``cmdN_valid``, ``cmdN_data``).
+
+The two other readings of the port timing were made on R03, an earlier base
+layout, and were not repeated on R06 or E05. There the block's own sign-off
+constraints gave every port within 0.32 ps of the hand-off ones in the same
+timer, which is the difference between the reference registers that it and
+the router pick. The router's timer gave the hand-off constraints' input
+setup slacks up to 4.1 ps lower. It also reads the reference of an output
+delay as the clock of a capturing register (early for setup and late for
+hold, less the clock path that it shares with the output register), so on the
+block's own constraints it gave R03's output slacks 23.9 to 40.2 ps lower
+than on the hand-off ones at the slow corner, and 13.8 to 23.0 ps lower at
+the fast one. R03 met both readings.
 
 In scan shift every port has 40% of the 10 ns period, 4,000 ps, and the
 hand-off delays move by the same arrivals.
@@ -282,9 +289,9 @@ Power
 
 The block's supply pins are its M9 straps, vertical, 1.6 um wide and running
 from y 1.07 to 165.79 um (the easternmost VSS strap to 165.88 um). In run
-R05 there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
+R06 there are 25 VSS straps with their centers at x = 3.08 + 10.8 k um (k =
 0 to 24) and 24 VDD straps at x = 5.68 + 10.8 k um (k = 0 to 23), so each
-VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E04's
+VDD strap stands 2.6 um east of a VSS strap, with 1.0 um between them. E05's
 abstract has the same straps.
 
 Your grid joins the straps from the Pad layer through V9. Run Pad straps of
@@ -296,8 +303,9 @@ is obstructed, and your grid runs no M9 there. V9 and Pad carry no
 obstruction.
 
 Below the pins, the block's grid carries the supply down to the rails. In
-R05 each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
-14 under the northernmost VSS strap of M8).
+R06 and E05, whose supply wiring is the same, each M9 strap meets every M8
+strap of its net with 14 x 14 V8 cuts (13 x 14 under the northernmost VSS
+strap of M8).
 
 .. list-table:: Block grid
    :header-rows: 1
@@ -334,14 +342,13 @@ R05 each M9 strap meets every M8 strap of its net with 14 x 14 V8 cuts (13 x
 The block's share of the static drop is its drop from the M9 straps to the
 cells, with every strap held at the supply along its whole length. Whatever
 your grid loses on the way to the straps adds to it, so join every strap of
-both nets, as often along its length as your grid allows. RL2's sign-off of
-the base revision (R05) gave 1.86% of the supply on VDD, at the tag macro of
-bank 1, and 1.77% on VSS, at the tag macro of bank 3, against the
+both nets, as often along its length as your grid allows. RL3's sign-off of
+the base revision (R06) gave 1.86% of the supply on VDD, at the tag macro of
+bank 1, and 1.76% on VSS, at the tag macro of bank 3, against the
 specification's 2% for each rail. It was computed at the typical corner on
-the workload's activity, at which the block drew 165.2 mW. The saturating
-revision's sign-off in the same run (E04) gave 1.86% and 1.77% at
-165.3 mW. Release 1.0 (RL1, on R04c and E03) gave 1.86% and 1.77% at
-165.4 and 165.5 mW.
+the workload's activity, at which the block drew 165.1 mW. The saturating
+revision's sign-off in the same run (E05) gave 1.86% and 1.76% at
+165.2 mW.
 
 
 Reset
@@ -350,13 +357,14 @@ Reset
 ``rst_n`` is synchronous and active low, and must be held low for at least
 three cycles of ``clk``. It is timed as a synchronous input, with half the
 period as its external delay, so drive it from a register on ``clk``. Inside,
-it is retimed by two registers, in R05 and E04 the first in the south strip
-and the second 30.5 um above the south edge. Every ``cmdN_ready``,
-``mem_fill_ready`` and ``mem_req_valid`` goes low from the first of them, one
-edge before the reset reaches the logic, so no port takes a transfer while the
-logic behind it is in reset. ``cmdN_ready`` and ``mem_fill_ready`` rise within
-four cycles after ``rst_n`` is first sampled high, and a command offered from
-that first cycle on is taken when ``cmdN_ready`` rises.
+it is retimed by two registers, in R06 and E05 the first in the south strip
+and the second 92.3 um above the south edge, among the branches of the reset
+tree that it drives. Every ``cmdN_ready``, ``mem_fill_ready`` and
+``mem_req_valid`` goes low from the first of them, one edge before the reset
+reaches the logic, so no port takes a transfer while the logic behind it is in
+reset. ``cmdN_ready`` and ``mem_fill_ready`` rise within four cycles after
+``rst_n`` is first sampled high, and a command offered from that first cycle
+on is taken when ``cmdN_ready`` rises.
 
 A reset drops every command in flight without a response and invalidates
 every line without writing it back. The memory controller must be reset
@@ -374,7 +382,7 @@ chains. The flip-flops are split from west to east into 16 slices of equal
 count, one chain each, and each chain has its two pins in its own sixteenth
 of the south edge, chain 0 at the west end.
 
-.. list-table:: Scan chains (run R05)
+.. list-table:: Scan chains (run R06)
    :header-rows: 1
 
    * - Chain
@@ -382,85 +390,88 @@ of the south edge, chain 0 at the west end.
      - ``scan_in`` at x (um)
      - ``scan_out`` at x (um)
    * - 0
-     - 2,032
+     - 2,024
      - 4.04
      - 20.08
    * - 1
-     - 2,032
+     - 2,024
      - 20.17
      - 36.11
    * - 2
-     - 2,032
+     - 2,024
      - 36.20
-     - 51.66
+     - 52.24
    * - 3
-     - 2,032
+     - 2,024
      - 52.33
-     - 60.49
+     - 65.87
    * - 4
-     - 2,032
+     - 2,024
      - 68.36
-     - 81.13
+     - 80.36
    * - 5
-     - 2,032
+     - 2,024
      - 84.49
-     - 99.28
+     - 95.34
    * - 6
-     - 2,032
+     - 2,024
      - 100.62
-     - 116.56
+     - 116.46
    * - 7
-     - 2,033
+     - 2,025
      - 116.65
-     - 132.68
+     - 131.63
    * - 8
-     - 2,032
+     - 2,024
      - 132.78
-     - 147.37
+     - 148.52
    * - 9
-     - 2,032
+     - 2,024
      - 148.81
-     - 155.15
+     - 162.16
    * - 10
-     - 2,032
+     - 2,024
      - 164.94
-     - 165.23
+     - 166.38
    * - 11
-     - 2,032
+     - 2,024
      - 180.97
-     - 181.26
+     - 181.64
    * - 12
-     - 2,032
+     - 2,024
      - 197.10
-     - 197.96
+     - 197.48
    * - 13
-     - 2,032
+     - 2,024
      - 213.23
-     - 213.71
+     - 213.32
    * - 14
-     - 2,032
+     - 2,024
      - 229.26
      - 229.45
    * - 15
-     - 2,033
+     - 2,025
      - 261.23
      - 245.39
 
 The scan flip-flops have an inverted output only, so the data inverts at every
 flip-flop of a chain, and a chain's polarity from ``scan_in`` to
 ``scan_out`` follows from the netlist. You shift with ``scan_en`` high and
-``clk`` at 100 MHz, where a load of 2,033 cycles takes 20.3 us. While
+``clk`` at 100 MHz, where a load of 2,025 cycles takes 20.25 us. While
 ``scan_en`` is high every clock gate passes the clock. In function
 ``scan_en`` must be low, and ``scan_out`` is then undefined. A shift leaves
 every flip-flop, the valid bits included, in an arbitrary state, so you must
 reset the block before it serves commands again.
 
 ``scan_en`` drives the scan enables and the clock gates' test enables through
-a buffer tree of its own, 32,879 pins in runs R05 and E04. Both modes hold
+a buffer tree of its own, 32,751 pins in runs R06 and E05. Both modes hold
 ``scan_en`` constant, so neither times a change of it. With ``scan_en`` set
-free in the shift constraints, its change reached the last of those pins 930
-ps after the edge at the ``clk`` pin in run R03 (slow corner), so a change one
-shift cycle ahead of the edge that must see it keeps more than 9 ns in hand.
+free in the shift constraints and changing at the clock edge at the ``clk``
+pin, its change reaches the last of those pins 945.0 ps after that edge in
+R06 and 944.5 ps in E05. These are the slow corner's figures, on each
+layout's own extraction of its routed stage (R06 after detailed routing, E05
+final). A change one shift cycle ahead of the edge that must see it
+therefore keeps more than 9 ns in hand.
 
 
 Register-file timing views
@@ -476,9 +487,9 @@ rest on these views:
   and in both timing views, among them the tag stage's paths from the
   macros' 218 ps clock-to-output;
 - the lead of the macros' clock pins over the registers that drive their
-  inputs, on which hold at their inputs relies (R05: 34.0 to 48.9 ps at the
-  fast corner, 55.3 to 80.8 ps at the slow one, and E04: 33.2 to 49.4 ps and
-  55.6 to 82.1 ps);
+  inputs, on which hold at their inputs relies (R06: 32.4 to 48.9 ps at the
+  fast corner, 46.7 to 84.5 ps at the slow one, and E05: 32.5 to 48.9 ps and
+  46.8 to 84.5 ps);
 - the macros' power (2 mW for each data macro and 1 mW for each tag macro, by
   the specification) in the power and the static drop.
 
@@ -491,9 +502,11 @@ The tag compare and the forwarding rely on a collision rule that both macros
 must keep. When a read and a write meet at one address at one edge, the read
 returns the old word, in the bits under the write mask and in the others.
 The clock tree drives each macro's ``rclk`` and ``wclk`` from separate
-leads, so the rule must hold with the two pins clocked apart. In run R05 they
-arrive at most 20.9 ps apart at the slow corner and 13.9 ps at the fast one,
-the spread of all 40 register-file clock pins in `Clock and port timing`_.
+leads, so the rule must hold with the two pins clocked apart. In run R06 the
+two pins of one macro arrive at most 11.4 ps apart at the slow corner and
+7.0 ps at the fast one, and all 40 register-file clock pins lie within 29.8
+and 14.6 ps (`Clock and port timing`_). E05 gives 11.2 and 6.9 ps, and 29.7
+and 14.5 ps.
 
 
 Revisions
@@ -526,22 +539,26 @@ status bit 3 that its counter has stopped. The ``ID`` register reads the same
 in both, so software cannot tell them apart, and you must record which one
 each instance is.
 
-The saturating revision (run E04) is made by a metal-only ECO on the base's
-routed database (run R05), which changes ``fsc_alu`` only, with the clock
+The saturating revision (run E05) is made by a metal-only ECO on the base's
+routed database (run R06), which changes ``fsc_alu`` only, with the clock
 tree, the macros and the pins left as they are. It may add at most 300 cells
-and move at most 1% of the instances. E04 adds, removes, moves and resizes no
-cell. It connects 432 of the spare cells that R05 placed for it beside the
-ALUs' registers, routes 432 new nets and changes the wiring of 1,462 of R05's
-nets. On the layout's own extraction it has 39.7 ps of setup slack at the
-slow corner and 7.3 ps of hold slack at the fast one. Both revisions are signed off to the
-same targets in the release run RL2, whose sign-off gave the base (R05)
-+71.9 ps of setup at the slow corner and +7.5 ps of hold at the fast one,
-and the saturating revision (E04) +53.1 ps and +7.4 ps. In release
-1.0 (run RL1) the sign-off gave the base (R04c) +47.4 ps and +7.1 ps, and the
-full-layer revision (E03) +48.5 ps and +7.1 ps.
+and move at most 1% of the instances. E05 adds, removes, moves and resizes no
+cell. It connects 432 of the spare cells that R06 placed for it beside the
+ALUs' registers (256 ORs, 128 AO22s, 32 buffers, 8 AND3s and 8 inverters),
+routes 432 new nets and changes the wiring of 860 of R06's nets. On the
+layout's own extraction it has 16.5 ps of setup slack at the slow corner, as
+the base has, and 6.6 ps of hold slack at the fast one (6.5 ps in the base).
+Both were signed off to the same targets in the release run RL3, whose
+sign-off gave the base (R06) +29.0 ps of setup at the slow corner and
++6.2 ps of hold at the fast one, and the saturating revision (E05) +27.8 ps
+and +6.2 ps, each at the path from ``mem_req_ready`` into the memory link's
+grant register. The sign-off counts 1,292 nets routed again in E05, the 860
+of the base and the 432 new ones, and finds the clock tree, pins, ports,
+outline and base layers unchanged.
 
-Both revisions are cut from the same base wafers. They share the base-layer
-masks (all front-end layers, V0 and M1) and the top ones (V7 to M9), and
-differ on M2 to M7 and V1 to V6. The saturating revision's views are in
-``build/eco/metal/handoff/``. Both revisions share the abstract, but take
-every other view of an instance from its own revision's folder.
+Both revisions are cut from the same base wafers. Compared layer by layer, the
+GDS of R06 and E05 share the base-layer masks (all front-end layers, V0 and
+M1) and the top ones (V7 to M9), and differ on M2 to M7 and V1 to V6. The
+saturating revision's views are in ``build/eco/metal/handoff/``. Both
+revisions share the abstract, but take every other view of an instance from
+its own revision's folder.

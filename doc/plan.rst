@@ -551,26 +551,21 @@ therefore takes a transfer while the logic behind it is in reset. After
 that the interface allows, and the first transfer falls on an edge where the
 logic is out of reset.
 
-In run RL2's layout (R05), ``reset_sync_q[0]`` is placed in the south
-strip at x = 205.7 um, y = 1.4 um, and ``reset_sync_q[1]`` at x = 139.4 um,
-y = 29.4 um, inside the column of bank 2 (core coordinates; the final DEF
-gives 140.5, 30.5 um from the die origin, 2 um east of its place in RL1).
-The second register's only load is the root buffer of the reset tree, whose
-first branches run along the south strip and up into the core, and which
-reaches 2,634 register and clock-gate pins in all. No placement region holds
-the retiming registers, so global placement, which shortens wires, put that
-register and its buffer between the branches, and the later steps left them
-there. R05 reopened the base for the spares' places alone and left this
-register where placement puts it, so the second register is not in the
-south strip that this section first gave for both. Timed on R05's routed
-database with its own extraction and the ``func`` constraints (``make
-reset-paths``, on RL2's build), the paths from the ``rst_n`` pin keep 131.1
-ps of setup slack at the slow corner (to the ready register of command port
-0) and 37.6 ps of hold slack at the fast corner (to ``reset_sync_q[0]``);
-from ``reset_sync_q[0]`` 207.7 and 52.4 ps, and from ``reset_sync_q[1]``
-209.9 and 71.5 ps. Release 1.0 gave at least 119.6 ps of setup and 26.3 ps
-of hold on R04c, timed with the hand-off parasitics and not with this
-script.
+In run RL3's layout (R06), ``reset_sync_q[0]`` is placed in the south
+strip at x = 210.0 um, y = 1.1 um, and ``reset_sync_q[1]`` at x = 144.6 um,
+y = 91.3 um, inside the column of bank 2 (core coordinates; the final DEF
+gives 145.7, 92.3 um from the die origin). The second register's only load
+is the root buffer of the reset tree, whose branches reach every bank
+column and the strips. No placement region holds the retiming registers, so
+global placement, which shortens wires, puts that register and its buffer
+among the branches, and the later steps leave them there. The second
+register is therefore not in the south strip that this section first gave
+for both. Timed on R06's routed database with its own extraction and the
+``func`` constraints (``make reset-paths`` on RL3's build), the paths from
+the ``rst_n`` pin keep 48.9 ps of setup slack at the slow corner (to
+``head_valid_q`` of the memory link) and 24.5 ps of hold slack at the fast
+corner (to ``reset_sync_q[0]``); from ``reset_sync_q[0]`` 135.1 and 20.3 ps,
+and from ``reset_sync_q[1]`` 134.4 and 34.1 ps.
 
 A reset clears the valid, dirty and LRU bits, the table entries and queue
 pointers, the request and fill state, the response buffers and the cycle
@@ -761,8 +756,8 @@ release 1.1 it adds, removes, moves and resizes none: it takes every cell
 from the spares and ties where the base placed them and changes only wires
 and vias, so that wafers held after the base layers can be finished as
 either revision. The two revisions share every front-end mask, V0 and M1,
-and V7 to M9, and differ on M2 to M7 and V1 to V6 alone (run E04, ``make
-mask-diff``). It is proved equivalent to the patched RTL and signed off to
+and V7 to M9, and differ on M2 to M7 and V1 to V6 alone (runs E04 and
+E05, ``make mask-diff``). It is proved equivalent to the patched RTL and signed off to
 the same targets.
 
 A trial synthesis (run E01) added 73 cells an ALU, 292 of the 300, before any
@@ -804,15 +799,15 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   stamp, the refill registers stand far from it, and a metal-only change
   from that grid missed setup by 50 ps (run M01).
 
-The cost of these provisions was measured on the routed base R05 of the
-release run RL2. A cone counts every cell whose outputs reach only the unread
+The cost of these provisions was measured on the routed base R06 of the
+release run RL3. A cone counts every cell whose outputs reach only the unread
 kept nets. ``forward_hit`` adds nothing, because ``t_forward_q`` reads it in
 the base. Areas are the kit's LEF sizes, which equal its Liberty areas, and
 power is the sign-off's power of each instance on the workload at the typical
 corner. ``scripts/provision_cost.py`` (``make provision-cost``) computes them
 from the final netlist and DEF.
 
-.. list-table:: Cost of the provisions in the base (run RL2)
+.. list-table:: Cost of the provisions in the base (run RL3)
    :header-rows: 1
 
    * - Provision
@@ -820,9 +815,9 @@ from the final netlist and DEF.
      - Area (um2)
      - Power on the workload (uW)
    * - Cones of ``add_carry`` and ``refill_after_saturation``
-     - 487
-     - 56.35
-     - 47.3
+     - 491
+     - 56.91
+     - 52.5
    * - Spare cells
      - 528
      - 52.49
@@ -832,17 +827,16 @@ from the final netlist and DEF.
      - 3.50
      - 0.0
    * - Total
-     - 1,095
-     - 112.34
-     - 54.7
+     - 1,099
+     - 112.89
+     - 59.9
 
-The total is 0.56% of the base's 20,133 um2 of standard cells and 0.26% of
-its 43,357 um2 core, and draws 0.03% of its 165.2 mW on the workload. The
+The total is 0.56% of the base's 20,079 um2 of standard cells and 0.26% of
+its 43,357 um2 core, and draws 0.04% of its 165.1 mW on the workload. The
 spares draw leakage only, since their inputs are tied. Each instance's power
 includes the switching of the net that it drives, so the load that the
 cones' inputs add to nets shared with the base is charged to those nets'
-drivers and is not in the table. Release 1.0's base (RL1) carried 1,083
-cells of 111.8 um2, with 68 ties.
+drivers and is not in the table.
 
 The OR lies on the forwarding loop, and the AO22 on the paths from the
 execute stage into ``t_refill_q``. Run E01 measured the saturating logic at
