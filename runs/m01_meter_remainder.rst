@@ -171,7 +171,7 @@ flow's; the release run RL3 signs the M01c flow off.
 
 The worst path into ``t_refill_q`` in M01c's revision comes from the lookup
 side (``e_set_q`` through the execute-stage bypass select and the elapsed
-time), not from the stamp: +41.0 ps with the AO22, about +67 ps in the base.
+time), not from the stamp: +41.0 ps with the AO22, +66.4 ps in the base.
 The stamp reserve of 98 ps covers the paths from the execute stage, which
 the revision lengthens through its flag; the lookup side gets only the
 AO22's delay in the revision.
