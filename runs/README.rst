@@ -306,6 +306,18 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - base +160.7, revision +79.6
      - +135.2
+   * - `RL3, release bars <rl3_release.rst>`_
+     - 789db91
+     - ``signoff run --release`` on RL3's builds, each revision in turn
+     - as RL3
+     - base +29.0, revision +27.8 (sign-off); SIGNOFF PASS for both
+     - 0
+     -
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - as RL3
+     - as RL3
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

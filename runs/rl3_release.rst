@@ -181,3 +181,42 @@ scan-enable-arrival`` (both revisions) and ``make clock-branches`` wrote
 their reports, from which the integration notes and the plan take R06's and
 E05's figures. ``.ci/run`` passed in another clone of the same commit with
 an empty home (556 s, 11 steps passed).
+
+Release bars
+------------
+
+The sign-off command's release bars ran after RL3, one revision at a time,
+in the same clone, moved on to commit 789db91 (RL3's record) and with RL3's
+builds left in place, at 14 jobs:
+
+.. code-block:: text
+
+   signoff run signoff/menton_fsc_eco.toml -D layout=build/layout \
+       -D eco=build/eco -j 14 --release --out build/signoff_release/menton_fsc_eco
+   signoff run signoff/menton_fsc.toml -D layout=build/layout \
+       -D synthesis=build/synth -j 14 --release --out build/signoff_release/menton_fsc
+
+The commits from 7112f79 to 789db91 change no input of the builds: they add
+the scan enable report to ``tools/README.rst`` and RL3's record in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict, as printed
+     - Run time
+   * - Saturating
+     - ``SIGNOFF PASS menton_fsc_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+     - 49 min
+   * - Base
+     - ``SIGNOFF PASS menton_fsc: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+     - 33 min
+
+Each printed the same figures line as in RL3, to the last digit, and each
+``record`` check passed with the recorded figures equal to RL3's record. The
+revision's ``frozen`` check and cell goals gave the same items as in RL3,
+and the ``lock`` check passed on both.
+
