@@ -184,7 +184,8 @@ as part of a wider run.
    * - The sizing parameter ``UQ_DEPTH`` is set before the first RTL release,
        whose trace becomes the reference.
      - first synthesis; workload run at the first release
-     - done: ``UQ_DEPTH`` = 4 (S01), trace of release e4af3f3
+     - done: ``UQ_DEPTH`` = 4 (S01), trace of release e4af3f3, renewed at the
+       meter's correction (release 1.2) with the same cycles, ports and tags
    * - Logic budgets of about 930 ps between flip-flops and 760 ps in T.
      - first synthesis and every later run record (loop slack, T paths)
      - open: see R7

@@ -410,11 +410,9 @@ operand and port). The entry's ID on the link is ``{bank, entry}``.
      - The queue is empty, and the entry is freed
 
 ``UQ_DEPTH`` is the sizing parameter of the block: planned 8, accepted 4 to
-16. It is still to be set. It will be set after the first synthesis to the
-value whose cell count comes nearest 50,000, and before the first RTL release,
-whose response trace becomes the reference for later RTL. At 8, the
-queues hold 4 x 8 x 8 x 70 = 17,920 flip-flops, about two thirds of the
-estimated 27,000.
+16. It is 4, the accepted value whose cell count came nearest 50,000 at the
+first synthesis (S01), set before the first RTL release. At 4, the queues
+hold 4 x 8 x 4 x 70 = 8,960 flip-flops.
 
 Allocation
   On a miss, T takes the LRU way if no entry holds it, otherwise the other way
@@ -585,10 +583,10 @@ the south edge and feeds one clock tree. No multicycle or false path is
 planned inside ``clk``. In ``func`` the constraints hold ``scan_en`` at 0.
 
 Clock gates are instantiated through ``fsc_clock_gate``, one for each queue
-slot (4 x 8 x ``UQ_DEPTH``, 256 at a depth of 8) and one for each wide
+slot (4 x 8 x ``UQ_DEPTH``, 128 at the depth of 4) and one for each wide
 register group with a natural load enable (X2 entries, fill and writeback
-buffers, response buffer entries, configuration registers). That is about 400
-gates (estimate). Their test enable is ``scan_en``, so that all gates pass
+buffers, response buffer entries, configuration registers): 365 gates in
+the synthesized netlist (S01). Their test enable is ``scan_en``, so that all gates pass
 the clock in scan shift.
 
 The SRAMs' ``rclk`` and ``wclk`` pins (40 in all) are hung on the register
@@ -626,20 +624,27 @@ which they can afford (more than 400 ps of slack, estimate). The paths out of
 the SRAMs (stage T) gain 40 ps, which the T budget below does not count. The
 SRAM's 218 ps clock-to-output leaves ample hold margin on its outputs.
 
-The insertion delay is about 300 ps (estimate, replaced by the first clock
-tree record). The port registers are on balanced branches, because the port
+The insertion delay after routing is 321 ps at the slow corner and 196 ps
+at the fast one (R06). The port registers are on balanced branches, because the port
 budgets are measured against the mean clock arrival at those registers.
+
+The registers' clock spread, the latest less the earliest clock arrival over
+the flip-flops' clock pins after routing (the SRAM clock pins aside), is
+planned at no more than 30 ps at the slow corner. The specification sets no
+limit on it. The plan sets one because a path between two registers can lose
+the whole spread from its setup or its hold budget, and the hold buffers grow
+with it.
 
 
 Scan
 ----
 
 The flip-flops are swapped for mux-D scan flops after the floorplan. They form
-16 chains of about 1,700 each (27,000 / 16, estimate), from ``scan_in[i]`` to
+16 chains of 2,024 to 2,025 each (R06), from ``scan_in[i]`` to
 ``scan_out[i]`` on the south edge. The chains are stitched by location, preferring
 a flip-flop on the same clock net as the last, after the first global
 placement, about three chains to a bank
-column and the rest in the strips. A shift load takes about 1,700 cycles, or 17
+column and the rest in the strips. A shift load takes 2,025 cycles, or 20.3
 us at 100 MHz. ``scan_en`` drives the flops' scan enables and the clock gates'
 test enables through a buffer tree of its own. Both modes' constraints hold
 ``scan_en`` constant, so the tree is not timed. The SRAMs are not on the
@@ -896,8 +901,8 @@ line each, X2 buffers, pipeline registers, table) and about 8,500 in the
 strips, of which the response buffers (4 entries of 77 bits for each port and
 bank) take 4,900. That is about 38,700 (estimate). At that count a depth of 8
 gives about 62,000 cells and a core of about 255 x 160 um, and a depth of 4
-comes nearest 50,000 cells. The first synthesis decides both the outline and
-``UQ_DEPTH``, and this table is then replaced by its figures.
+comes nearest 50,000 cells. The first synthesis set ``UQ_DEPTH`` to 4 (S01),
+and the outline above was derived from the scan-mapped netlist (R02).
 
 Regions
 ~~~~~~~
@@ -1176,8 +1181,9 @@ messages are model-checked before their RTL is written.
        packet to one flow's line, with its miss rate stated. Prints
        ``FIGURE bank_mcmd_per_s`` (at least 893) and ``FIGURE
        hit_latency_cycles`` (at most 9), and gives the activity for power.
-       Its trace at the first RTL release is the reference that later RTL
-       must match cycle for cycle.
+       Its trace at the meter's correction (release 1.2), whose cycles,
+       ports and tags equal those of the first RTL release's trace, is the
+       reference that later RTL must match cycle for cycle.
    * - hashed
      - The same traffic with hashed banks and no spreading, throughput
        reported without a target
