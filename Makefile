@@ -134,7 +134,7 @@ $(LAYOUT_DIR)/6_groute.odb: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_SDC) flow/global_
 		> $(LAYOUT_LOGS)/6_congestion.log 2>&1
 
 # Detailed route, timed on extracted wires
-$(LAYOUT_DIR)/7_droute.odb: $(LAYOUT_DIR)/6_groute.odb $(LAYOUT_SDC) flow/detail_route.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/7_droute.odb: $(LAYOUT_DIR)/6_groute.odb $(LAYOUT_SDC) flow/detail_route.tcl flow/clock_trim.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call layout_run,flow/detail_route.tcl,$(LAYOUT_LOGS)/7_droute.log)
 
 # Fill, final database, DEF and netlist

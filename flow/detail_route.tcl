@@ -55,6 +55,12 @@ time_extracted 7_1_route
 note [format "routed: setup WNS %.1f ps (slow); hold WNS %.1f ps (slow), %.1f ps (fast)" \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
+# Even out the clock leaves on the extracted wires, ahead of the hold repair
+source [file join [file dirname [info script]] clock_trim.tcl]
+foreach line [trim_clock_leaves $reports/7_droute.clock_trim.rpt] {
+  note $line
+}
+
 # Repair slew and load on the extracted wires, the scan enable tree among
 # them. Both modes hold scan_en constant, so repairs pass its tree by while
 # the sign-off still holds its nets to the limits; reading the constraints

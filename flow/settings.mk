@@ -88,6 +88,17 @@ export CTS_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW      ?= 20
 export CTS_MAX_SLEW      ?= 50
 export CTS_MAX_SINK_SLEW ?= 40
+# Width of the window into which the routed clock leaves are trimmed, in ps
+# at the slow corner (flow/clock_trim.tcl)
+export CLOCK_TRIM_WINDOW ?= 22
+# A trimmed leaf takes setup time from the paths on one side of its
+# registers (up to about 10 ps); it is left as it is where such a path has
+# less than the floor, in ps. The registers of the forwarding loop and the
+# stamp paths have a floor above the reserves that the saturating revision
+# needs on them (101 and 98 ps), so that the trim spends none of them
+export CLOCK_TRIM_SLACK_FLOOR ?= 60
+export CLOCK_TRIM_LOOP_FLOOR  ?= 115
+export CLOCK_TRIM_LOOP_REGISTERS ?= *u_alu.fwd_word_q* *u_alu.t_*
 export SRAM_CLOCK_LEAD   ?= 40
 export SRAM_CLOCK_TOLERANCE ?= 5
 export SRAM_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
