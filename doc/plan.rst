@@ -549,7 +549,7 @@ therefore takes a transfer while the logic behind it is in reset. After
 that the interface allows, and the first transfer falls on an edge where the
 logic is out of reset.
 
-In run RL3's layout (R06), ``reset_sync_q[0]`` is placed in the south
+In run RL4's layout (R07), ``reset_sync_q[0]`` is placed in the south
 strip at x = 210.0 um, y = 1.1 um, and ``reset_sync_q[1]`` at x = 144.6 um,
 y = 91.3 um, inside the column of bank 2 (core coordinates; the final DEF
 gives 145.7, 92.3 um from the die origin). The second register's only load
@@ -558,8 +558,8 @@ column and the strips. No placement region holds the retiming registers, so
 global placement, which shortens wires, puts that register and its buffer
 among the branches, and the later steps leave them there. The second
 register is therefore not in the south strip that this section first gave
-for both. Timed on R06's routed database with its own extraction and the
-``func`` constraints (``make reset-paths`` on RL3's build), the paths from
+for both. Timed on R07's routed database with its own extraction and the
+``func`` constraints (``make reset-paths`` on C02's build, which RL4 rebuilt), the paths from
 the ``rst_n`` pin keep 48.9 ps of setup slack at the slow corner (to
 ``head_valid_q`` of the memory link) and 24.5 ps of hold slack at the fast
 corner (to ``reset_sync_q[0]``); from ``reset_sync_q[0]`` 135.1 and 20.3 ps,
@@ -625,7 +625,7 @@ the SRAMs (stage T) gain 40 ps, which the T budget below does not count. The
 SRAM's 218 ps clock-to-output leaves ample hold margin on its outputs.
 
 The insertion delay after routing is 321 ps at the slow corner and 196 ps
-at the fast one (R06). The port registers are on balanced branches, because the port
+at the fast one (R07). The port registers are on balanced branches, because the port
 budgets are measured against the mean clock arrival at those registers.
 
 The registers' clock spread, the latest less the earliest clock arrival over
@@ -635,12 +635,22 @@ limit on it. The plan sets one because a path between two registers can lose
 the whole spread from its setup or its hold budget, and the hold buffers grow
 with it.
 
+The tree builder balances the leaves on estimated wires, and the routed
+wires move them apart. After the detailed route the flow therefore trims the
+leaves on the extracted wires, ahead of the hold repair: each leaf buffer
+whose registers' mean arrival at the slow corner lies outside the 22 ps
+window that holds the most leaves takes its RVT twin (later) or its SLVT twin
+(earlier), which has the same footprint and pins, so no wire changes. A leaf
+is left where the swap would take setup slack from a path with less than 60
+ps, or less than 115 ps at the forwarding loop's and stamp paths' registers,
+whose reserves for the saturating revision it must keep (run C02).
+
 
 Scan
 ----
 
 The flip-flops are swapped for mux-D scan flops after the floorplan. They form
-16 chains of 2,024 to 2,025 each (R06), from ``scan_in[i]`` to
+16 chains of 2,024 to 2,025 each (R07), from ``scan_in[i]`` to
 ``scan_out[i]`` on the south edge. The chains are stitched by location, preferring
 a flip-flop on the same clock net as the last, after the first global
 placement, about three chains to a bank
@@ -761,8 +771,8 @@ release 1.1 it adds, removes, moves and resizes none: it takes every cell
 from the spares and ties where the base placed them and changes only wires
 and vias, so that wafers held after the base layers can be finished as
 either revision. The two revisions share every front-end mask, V0 and M1,
-and V7 to M9, and differ on M2 to M7 and V1 to V6 alone (runs E04 and
-E05, ``make mask-diff``). It is proved equivalent to the patched RTL and signed off to
+and V7 to M9, and differ on M2 to M7 and V1 to V6 alone (runs E04 to
+E06, ``make mask-diff``). It is proved equivalent to the patched RTL and signed off to
 the same targets.
 
 A trial synthesis (run E01) added 73 cells an ALU, 292 of the 300, before any
@@ -804,15 +814,15 @@ OR put the whole forwarding path ahead of the refill's subtraction and shift
   stamp, the refill registers stand far from it, and a metal-only change
   from that grid missed setup by 50 ps (run M01).
 
-The cost of these provisions was measured on the routed base R06 of the
-release run RL3. A cone counts every cell whose outputs reach only the unread
+The cost of these provisions was measured on the routed base R07 of the
+release run RL4. A cone counts every cell whose outputs reach only the unread
 kept nets. ``forward_hit`` adds nothing, because ``t_forward_q`` reads it in
 the base. Areas are the kit's LEF sizes, which equal its Liberty areas, and
 power is the sign-off's power of each instance on the workload at the typical
 corner. ``scripts/provision_cost.py`` (``make provision-cost``) computes them
 from the final netlist and DEF.
 
-.. list-table:: Cost of the provisions in the base (run RL3)
+.. list-table:: Cost of the provisions in the base (run RL4)
    :header-rows: 1
 
    * - Provision

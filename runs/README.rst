@@ -318,6 +318,34 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - as RL3
      - as RL3
+   * - `C02 <c02_clock_leaf_trim.rst>`_
+     - 4729570 (R06 rebuilt), then 48bae81
+     - per-leaf clock arrivals of R06; the leaf trim in the detailed-route
+       stage from R06's global route, to GDS and its metal-only revision
+       (accepted: registers' spread 31.2 to 23.4 ps, revision 32.5 to 24.2)
+     - 137 leaf buffers swapped to a twin; no cell added
+     - base +16.5, revision +16.5 (flow)
+     - 0
+     - base +6.5, revision +6.6 (fast, flow)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +160.7, revision +81.1
+     - +135.2
+   * - `RL4 <rl4_release.rst>`_
+     - 2d16050
+     - release run of release 1.3: ``make signoff`` from a clean clone, the
+       base (R07, C02's flow) and its metal-only revision (E06) rebuilt to
+       GDS and signed off, and the own checks on each
+     - 87,872 synthesized; the revision adds none
+     - base +27.8, revision +28.4 (sign-off)
+     - 0
+     - base +6.2, revision +6.2 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - base +160.7, revision +81.1
+     - +135.2
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -405,6 +405,19 @@ the refill choice. On R04 and R04b E03 gives the worst path into
      - +135.2
      - +66.5 (every path into ``t_refill_q``: +41.0)
      - The layout E05 of the release run RL3
+   * - C02
+     - Detailed route with the leaf trim
+     - +160.7
+     - +135.2
+     - +107.6
+     - The layout R07 of the release run RL4; the trim leaves the
+       ``fwd_word_q`` and ``t_*`` leaves whose paths have under 115 ps
+   * - Revision on C02
+     - Metal-only ECO route, extracted
+     - +81.1
+     - +135.2
+     - +74.9 (every path into ``t_refill_q``: +41.0)
+     - The layout E06 of the release run RL4
 
 On R04c the revision spends 43.5 ps of the forwarding loop's 151.8 ps and
 38.5 ps of the stamp paths' 147.1 ps, below E01's 71 ps and 68 ps, because
@@ -424,3 +437,9 @@ reserves (101 and 98 ps). The revision's worst path into ``t_refill_q``
 (+41.0 ps) comes from the lookup side, through the execute-stage bypass
 select and the elapsed time, which gets only the AO22's delay in the
 revision (run M01).
+
+On C02 (R07) the leaf trim leaves every loop figure of M01c as it was,
+because it spares the leaves of ``fwd_word_q`` and ``t_*`` whose paths have
+under 115 ps. Without that floor it cost the stamp paths 6.5 ps (run C02).
+The metal-only revision spends 79.6 ps of the forwarding loop's 160.7 ps and
+32.7 ps of the stamp paths' 107.6 ps.
