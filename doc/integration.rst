@@ -549,14 +549,15 @@ tree, the macros and the pins left as they are. It may add at most 300 cells
 and move at most 1% of the instances. E06 adds, removes, moves and resizes no
 cell. It connects 432 of the spare cells that R07 placed for it beside the
 ALUs' registers (256 ORs, 128 AO22s, 32 buffers, 8 AND3s and 8 inverters),
-routes 432 new nets and changes the wiring of 887 of R07's nets. On the
-layout's own extraction it has 16.5 ps of setup slack at the slow corner, as
-the base has, and 6.6 ps of hold slack at the fast one (6.5 ps in the base).
+routes 432 new nets and changes the wiring of 846 of R07's nets, none of
+them a clock net. On the layout's own extraction it has 16.5 ps of setup
+slack at the slow corner, as the base has, and 6.6 ps of hold slack at the
+fast one (6.5 ps in the base).
 Both were signed off to the same targets in the release run RL4, whose
 sign-off gave the base (R07) +27.8 ps of setup at the slow corner and
 +6.2 ps of hold at the fast one, and the saturating revision (E06) +28.4 ps
 and +6.2 ps, each at the path from ``mem_req_ready`` into the memory link's
-grant register. The sign-off counts 1,278 nets routed again in E06, the 887
+grant register. The sign-off counts 1,278 nets routed again in E06, the 846
 of the base and the 432 new ones, and finds the clock tree, pins, ports,
 outline and base layers unchanged.
 
