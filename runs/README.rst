@@ -346,6 +346,34 @@ unless marked. Records of the runs are beside this file.
      - 43,357 (core)
      - base +160.7, revision +81.1
      - +135.2
+   * - `RL4, repeat and release bars <rl4_release.rst>`_
+     - 51462ec, then 37bfbb0
+     - ``make signoff`` on a new machine with no build, then ``signoff run
+       --release`` on that build, each revision in turn
+     - as RL4
+     - base +27.8, revision +28.4 (sign-off); SIGNOFF PASS for both, in
+       both runs
+     - 0
+     - base +6.2, revision +6.2 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 43,357 (core)
+     - as RL4
+     - as RL4
+   * - `T01 <t01_pending_miss_trace.rst>`_
+     - 9e09588 (R05 rebuilt) and 51462ec (R07)
+     - timing of the paths into the pending-miss registers on R05 and R07:
+       the figure comes from the allocation path from ``a_line_q``; its fall
+       after R05 begins in synthesis
+     - as R05 and R07
+     - R05 +12.3, R07 +16.5 (flow)
+     -
+     -
+     -
+     -
+     -
+     - R05 +192.3, R07 +160.7
+     - R05 +174.3, R07 +135.2 (the entries' own loop +263.3, +185.7)
 
 ``signoff.csv`` beside this file is written by the sign-off command's
 ``--record`` option.

@@ -22,7 +22,9 @@ Slack by run and stage
 ----------------------
 
 Every figure is setup slack at the slow corner by the flow's own timing,
-the worst over the four banks. P01 and P02 time the placement with ideal
+the worst over the four banks. A loop's figure is that of the worst path
+that ends at the loop's registers, from any start, so it is a lower bound
+on the loop's own paths (run T01). P01 and P02 time the placement with ideal
 clocks, and a bank's figure varies by about 20 ps between placements (run
 P02). A figure that a later record gives for an earlier run names that
 record. A cell is empty where no record gives a figure.
@@ -158,9 +160,19 @@ Pending-miss loop
 
 No change has been aimed at the pending-miss loop, and it has kept at least
 116 ps wherever a record gives it. Its lowest figure is R01's +116.3 ps at
-global route. Routed, it has stayed between +136.1 ps (R01) and +146.8 ps
-(R02). The runs table gives +180.8 ps for P02, which the P02 record does not
-contain and does not tie to a trial. No record gives it for E02.
+global route. Routed, it has stayed between +135.2 ps (M01c, C02) and
++174.3 ps (R05). The runs table gives +180.8 ps for P02, which the P02 record
+does not contain and does not tie to a trial. No record gives it for E02.
+
+Run T01 traced the figure on R05 and R07. In every bank of both, the worst
+path into ``entry_line_q`` starts at the lookup register ``a_line_q`` and
+allocates a missed line to a free entry; paths that start and end at the
+entries keep at least +185.7 ps in R07 (+263.3 ps in R05). The fall from
+R05's +174.3 ps to +135.2 ps begins in synthesis: the meter's change to the
+ALU left the allocation logic's RTL as it was, but the flat synthesis mapped
+it anew, and its own estimate of the worst path into ``entry_line_q`` went
+from +80.1 to -64.1 ps. Three placements of that netlist then routed at
++150.3 (M01a), +168.0 (M01b) and +135.2 ps (M01c).
 
 Stamp paths
 -----------

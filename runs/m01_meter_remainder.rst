@@ -178,4 +178,6 @@ AO22's delay in the revision.
 
 What was not done: the base's pending-miss loop lost 39 ps against R05 with
 a netlist that differs only in the ALU; it still closes with 135.2 ps, and
-the cause (synthesis or placement) was not traced.
+the cause (synthesis or placement) was not traced here. Run T01 traced it
+later: it begins in synthesis, and the placements of M01a to M01c vary it
+by 33 ps.

@@ -80,5 +80,49 @@ targets 9 of 9 (base) and 8 of 8 (revision), SLVT 10.4% (11,457 of 109,705
 cells), trace match 27,667 responses. ``make provision-cost`` on RL4's build
 gave 1,099 cells, 112.89 um2 and 59.9 uW, as on RL3.
 
-Not run for RL4: the sign-off command's release bars (``--release``), and
-``.ci/run`` at the landing commit, for lack of session time.
+The release bars and ``.ci/run`` were not run in RL4's session; they ran
+in the next one, on the repeat below.
+
+Repeat and release bars
+-----------------------
+
+The next session had a new machine and no build. ``make signoff
+SIGNOFF_JOBS=14`` at commit 51462ec (RL4's commit with the release's
+documents) rebuilt both revisions and gave SIGNOFF PASS for each (base 29
+passed, revision 30, now with the ``record`` check), with RL4's figures
+line to the last digit, ``clock_skew`` 25.3 and 26.0 ps and
+``nets_rerouted`` 1,278, and the own checks passing on both (82 minutes).
+In that build the metal-only stage's splice report gives 846 nets of the
+base routed again and 432 new nets, and a comparison of the two final DEFs'
+net entries gives the same 846, none of them a clock net, and 432: the
+sign-off's 1,278 counts the same nets. Release 1.3's notes first gave 887
+for the base's nets, a figure that no report of the build gives; the
+integration notes and the README now give 846.
+
+The sign-off command's release bars then ran on that build, one revision at
+a time, at commit 37bfbb0, which changes only those two documents:
+
+.. code-block:: text
+
+   signoff run signoff/menton_fsc_eco.toml -D layout=build/layout \
+       -D eco=build/eco -j 14 --release --out build/signoff_release/menton_fsc_eco
+   signoff run signoff/menton_fsc.toml -D layout=build/layout \
+       -D synthesis=build/synth -j 14 --release --out build/signoff_release/menton_fsc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict, as printed
+     - Run time
+   * - Saturating
+     - ``SIGNOFF PASS menton_fsc_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+     - 41 min
+   * - Base
+     - ``SIGNOFF PASS menton_fsc: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+     - 34 min
+
+Each printed RL4's figures line, and each ``record`` check passed against
+RL4's record in ``runs/signoff.csv``.
