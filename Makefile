@@ -209,6 +209,13 @@ RESET_STAGE ?= 7_droute
 reset-paths:
 	LAYOUT_STAGE=$(RESET_STAGE) $(call layout_run,scripts/reset_paths.tcl,$(LAYOUT_LOGS)/reset_paths_$(RESET_STAGE).log)
 
+# The one-cycle loops' worst paths by bank in a routed stage, for the loop
+# closure record: make loop-paths LOOP_STAGE=7_droute
+LOOP_STAGE ?= 7_droute
+.PHONY: loop-paths
+loop-paths:
+	LAYOUT_STAGE=$(LOOP_STAGE) $(call layout_run,scripts/loop_paths.tcl,$(LAYOUT_LOGS)/loop_paths_$(LOOP_STAGE).log)
+
 # Arrival of a scan_en change at its tree's pins in a routed stage, for the
 # integration notes: make scan-enable-arrival SCAN_ENABLE_STAGE=7_droute
 SCAN_ENABLE_STAGE ?= 7_droute

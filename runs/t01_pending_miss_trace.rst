@@ -15,10 +15,13 @@ What was run
   forwarding loop +192.3 ps, pending-miss loop +174.3 ps, stamp paths
   +152.2 ps.
 - On R05's and R07's ``7_droute`` databases, each with its own routed
-  extraction and the flow's constraints, an ad hoc timing script (not
-  committed) reported for each bank the worst path into the loop's
-  registers from any start, and the worst path that both starts and ends
-  at them. R07 is the build of ``make signoff`` at 51462ec, whose figures
+  extraction and the flow's constraints, ``make loop-paths``
+  (``scripts/loop_paths.tcl``, committed with this record and copied into
+  R05's clone for its run) reported for each bank and loop the worst path
+  into the loop's registers from any start, and the worst path that both
+  starts and ends at them. The cell-by-cell paths below come from
+  ``report_checks`` on the same databases in an ad hoc session that was not
+  kept. R07 is the build of ``make signoff`` at 51462ec, whose figures
   equal RL4's.
 - The synthesis stage's own path reports (``loop_pending_line.txt`` and
   ``loop_pending_valid.txt`` in each build's synthesis folder) of both
