@@ -128,5 +128,6 @@ Each printed RL4's figures line, and each ``record`` check passed against
 RL4's record in ``runs/signoff.csv``.
 
 ``.ci/run`` passed its 11 steps in clean clones with an empty home at
-commit bfff4c4 (547 s, with this record) and at 3f9929a (545 s, with
-``make loop-paths``), each with nothing else running.
+commit bfff4c4 (547 s, with this record, beside two short timing runs of
+four threads) and at 3f9929a (545 s, with ``make loop-paths``, with nothing
+else running).
